@@ -1,0 +1,16 @@
+module tfi_clock_mux (
+  input  logic functional_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  // a kit cell keeps the mux output as one pin for the shift-mode generated clock
+  sg13g2_mux2_2 u_cell (
+    .A0 (functional_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule

@@ -1,0 +1,40 @@
+module tfi_sram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [7:0]  byte_enable,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] bit_mask;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      bit_mask[8*i +: 8] = {8{byte_enable[i]}};
+    end
+  end
+
+  // bist port tied off; A_DLY high as the datasheet asks
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
