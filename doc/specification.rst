@@ -308,20 +308,31 @@ handshake on the side's own clock:
 
 1. A side's own reset sets its request flag at once, and the side stops
    transferring. The flag crosses to the peer through tfi_sync.
-2. The peer, on seeing the request, stops transferring, clears its half of
-   the crossing on its own clock edge and raises its acknowledge, which it
-   keeps while it sees the request.
+2. The peer stops transferring as soon as it sees the request, raises its
+   acknowledge one edge later, and clears its half of the crossing on its own
+   clock edges for as long as the acknowledge is high.
 3. The requesting side, on seeing the acknowledge, clears its half on its own
-   clock edge, and one cycle later drops its request.
+   clock edges, and drops its request after six cycles of clearing.
 4. The peer, on seeing the request drop, drops its acknowledge and reopens.
-   The requesting side reopens when it sees the acknowledge drop.
+   The requesting side keeps clearing while it sees the acknowledge, and
+   reopens when it sees the acknowledge drop.
 
 Gray pointers and toggle flags carry multi-bit or edge-coded state to the other
-domain, so they are never reset asynchronously: they are cleared only in step
-2 or 3, while the other side is closed and ignoring them. A flag that crosses
-as a level (a request, an acknowledge, a ready) may be reset asynchronously by
-its own domain. If the peer's clock is stopped, the running side stays closed
-until the peer restarts and finishes the handshake. Both sides restart empty.
+domain, so they are never reset asynchronously: they are cleared only while
+the other side is closed and ignoring them. A flag that crosses as a level (a
+request, an acknowledge, a ready) may be reset asynchronously by its own
+domain. A toggle receiver clears its copy of the toggle with the crossing and
+neither updates it nor acts while the crossing is closed, so a message sent
+just after the peer reopens is taken once this side reopens, and none is lost.
+If the peer's clock is stopped, the running side stays closed until the peer
+restarts and finishes the handshake. Both sides restart empty.
+
+The six cycles of step 3 make a cleared pointer or toggle reach the peer's
+synchronizer at least one peer clock period before the request drops (52 ns
+at clk_core, against the longest peer period of 40 ns), so the peer never
+reopens on a value from before the clear. Clearing on every acknowledge in
+step 4, rather than only while requesting, covers a second reset that meets
+the tail of the acknowledge to the first.
 
 A reset of both domains at once runs both handshakes together; each side
 acknowledges the other's request while holding its own.
