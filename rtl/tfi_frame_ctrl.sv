@@ -142,7 +142,24 @@ module tfi_frame_ctrl (
     end
   end
 
-  assign drain_event = (drain_sync ^ drain_seen) & {4{!ch_hold}};
+  // a drain mark that left clk_ch before a channel reset can arrive up to two cycles
+  // after the hold, so frames in readout are cut only three cycles into the hold.
+  // the channel side clears its toggles later than that, so no clear reads as a drain
+  logic [1:0] ch_hold_age;
+  logic       ch_closed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_hold_age <= '0;
+    end else if (!ch_hold) begin
+      ch_hold_age <= '0;
+    end else if (!ch_closed) begin
+      ch_hold_age <= ch_hold_age + 2'd1;
+    end
+  end
+
+  assign ch_closed = ch_hold_age == 2'd3;
+  assign drain_event = (drain_sync ^ drain_seen) & {4{!ch_closed}};
 
   // drains go to the older frame in readout until that head has drained it
   logic [3:0] older_open;
@@ -167,7 +184,7 @@ module tfi_frame_ctrl (
   logic       release_pick;
   logic       release_cut;
 
-  assign release_want = is_cut | (is_read & is_drained) | (is_read & {2{ch_hold}});
+  assign release_want = is_cut | (is_read & is_drained) | (is_read & {2{ch_closed}});
   assign release_go = (release_want != 2'b00) && !queue_count[2];
   assign release_pick = release_want[older] ? older : !older;
   assign release_cut = !(is_read[release_pick] && is_drained[release_pick]);
