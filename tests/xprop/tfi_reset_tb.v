@@ -2,6 +2,9 @@
 
 module tfi_reset_tb;
 
+  localparam int SETTLE_CYCLES = 300;
+  localparam int CHECK_CYCLES = 100;
+
   reg clk_core = 1'b0;
   reg clk_host = 1'b0;
   reg clk_ch = 1'b0;
@@ -26,12 +29,15 @@ module tfi_reset_tb;
   wire [7:0] scan_out;
 
   integer cycle;
-  integer unknown;
+  integer bad_cycles;
+  integer first_bad;
+  reg [8*160-1:0] first_report;
 
   always #4.3475 clk_core = ~clk_core;
   always #5 clk_host = ~clk_host;
   always #10 clk_ch = ~clk_ch;
   always #20 clk_reg = ~clk_reg;
+  always #20 clk_test = ~clk_test;
 
   tfi dut (
     .clk_core       (clk_core),
@@ -70,50 +76,66 @@ module tfi_reset_tb;
     .scan_out       (scan_out)
   );
 
-  // control outputs that must be known once every domain is out of reset
-  task check_known;
-    begin
-      unknown = 0;
-      if (^host_ready === 1'bx) unknown = unknown + 1;
-      if (^host_done === 1'bx) unknown = unknown + 1;
-      if (^host_done_cut === 1'bx) unknown = unknown + 1;
-      if (^ch_valid === 1'bx) unknown = unknown + 1;
-      if (^ch_block_start === 1'bx) unknown = unknown + 1;
-      if (^ch_track_start === 1'bx) unknown = unknown + 1;
-      if (^reg_ack === 1'bx) unknown = unknown + 1;
-      if (^reg_irq === 1'bx) unknown = unknown + 1;
-      if (^scan_out === 1'bx) unknown = unknown + 1;
-    end
-  endtask
+  function automatic bit unknown(input [31:0] value);
+    unknown = (^value === 1'bx);
+  endfunction
 
-  // +no_reset never asserts the resets, which must fail the check
-  initial begin
-    if ($test$plusargs("no_reset")) begin
-      rst_core_n = 1'b1;
-      rst_host_n = 1'b1;
-      rst_ch_n = 1'b1;
-      rst_reg_n = 1'b1;
-    end else begin
-      rst_core_n = 1'b0;
-      rst_host_n = 1'b0;
-      rst_ch_n = 1'b0;
-      rst_reg_n = 1'b0;
+  function automatic [8*160-1:0] unknown_outputs;
+    reg [8*160-1:0] text;
+    begin
+      text = "";
+      if (unknown(host_ready)) text = {text, " host_ready"};
+      if (unknown(host_done)) text = {text, " host_done"};
+      if (unknown(host_done_cut)) text = {text, " host_done_cut"};
+      if (unknown(ch_valid)) text = {text, " ch_valid"};
+      if (unknown(ch_block_start)) text = {text, " ch_block_start"};
+      if (unknown(ch_track_start)) text = {text, " ch_track_start"};
+      if (unknown(reg_ack)) text = {text, " reg_ack"};
+      if (unknown(reg_irq)) text = {text, " reg_irq"};
+      if (unknown(scan_out)) text = {text, " scan_out"};
+      unknown_outputs = text;
     end
-    #200;
+  endfunction
+
+  // +no_reset leaves every reset pin high from the start
+  initial begin
+    rst_core_n = $test$plusargs("no_reset");
+    rst_host_n = $test$plusargs("no_reset");
+    rst_ch_n = $test$plusargs("no_reset");
+    rst_reg_n = $test$plusargs("no_reset");
+
+    // release away from every clock edge (200 ns is an edge of clk_host, clk_ch and clk_reg)
+    #203;
     rst_core_n = 1'b1;
     rst_host_n = 1'b1;
     rst_ch_n = 1'b1;
     rst_reg_n = 1'b1;
-    for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
-      @(posedge clk_core);
+
+    repeat (SETTLE_CYCLES) @(posedge clk_core);
+
+    // outputs are sampled at the falling edge of clk_core, away from its own updates
+    bad_cycles = 0;
+    first_bad = -1;
+    for (cycle = 0; cycle < CHECK_CYCLES; cycle = cycle + 1) begin
+      @(negedge clk_core);
+      if (unknown_outputs() != "") begin
+        if (first_bad < 0) begin
+          first_bad = SETTLE_CYCLES + cycle;
+          first_report = unknown_outputs();
+        end
+        bad_cycles = bad_cycles + 1;
+      end
     end
-    check_known;
-    if (unknown != 0) begin
-      $display("XPROP FAIL: %0d control outputs unknown 400 clk_core cycles after reset", unknown);
-      $display("host_ready=%b host_done=%b ch_valid=%b reg_ack=%b reg_irq=%b scan_out=%b", host_ready, host_done, ch_valid, reg_ack, reg_irq, scan_out);
-      $finish;
+
+    $display("host_ready=%b host_done=%b host_done_cut=%b ch_valid=%b ch_block_start=%b ch_track_start=%b",
+             host_ready, host_done, host_done_cut, ch_valid, ch_block_start, ch_track_start);
+    $display("reg_ack=%b reg_irq=%b scan_out=%b", reg_ack, reg_irq, scan_out);
+    if (bad_cycles != 0) begin
+      $fatal(1, "XPROP FAIL: unknown in %0d of %0d clk_core cycles from cycle %0d after reset:%0s",
+             bad_cycles, CHECK_CYCLES, first_bad, first_report);
     end
-    $display("XPROP PASS: every control output is known after reset");
+    $display("XPROP PASS: every control output known from %0d to %0d clk_core cycles after reset",
+             SETTLE_CYCLES, SETTLE_CYCLES + CHECK_CYCLES);
     $finish;
   end
 

@@ -1,0 +1,105 @@
+# keep the including Makefile's default goal
+tests_default_goal := $(.DEFAULT_GOAL)
+
+TESTS_WORK ?= build/tests
+TESTS_FLOW ?= $(or $(BUILD),build/tfi)
+TESTS_FINAL_DATABASE = $(wildcard $(TESTS_FLOW)/final.odb)
+
+SCAN_DATABASE ?= $(or $(TESTS_FINAL_DATABASE),$(TESTS_FLOW)/placed.odb)
+SCAN_REPORT ?= $(TESTS_FLOW)/reports/scan_chains.txt
+SCAN_WORK = $(TESTS_WORK)/scan
+SCAN_NETLIST = $(SCAN_WORK)/tfi.v
+SCAN_BROKEN_NETLIST = $(SCAN_WORK)/tfi_broken.v
+SCAN_BREAK_CHAIN ?= 3
+SCAN_BREAK_FLOP ?= 374
+
+XPROP_NETLISTS ?= $(TESTS_FLOW)/synth.v
+XPROP_DATABASES ?= $(TESTS_FINAL_DATABASE)
+XPROP_WORK = $(TESTS_WORK)/xprop
+XPROP_ALL = $(XPROP_NETLISTS) $(foreach database,$(XPROP_DATABASES),$(XPROP_WORK)/$(notdir $(database:.odb=.v)))
+
+TESTS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+TESTS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TESTS_MODELS = $(TESTS_WORK)/sg13g2_stdcell.v $(TESTS_CELLS)/sg13g2_udp.v \
+  $(TESTS_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(TESTS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+TESTS_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
+tests_tools = for tool in $(1); do command -v $$tool >/dev/null 2>&1 || { echo "$@: $$tool is not installed"; exit 1; }; done
+
+.PHONY: scan-sim scan-sim-broken scan-netlist xprop xprop-bad xprop-netlists
+
+# kit models, edited for Icarus. Without specify support (Icarus 12) the delayed
+# timing-check copies of the inputs stay undriven, so the cells read their pins directly.
+# Flops and latches get 0.1 ns from clock to Q, because in zero delay a flop behind a
+# clock gate or clock buffer sees its clock a delta late and takes its neighbour's new value.
+$(TESTS_WORK)/sg13g2_stdcell.v: $(TESTS_CELLS)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -E -e '/^\s*specify/,/^\s*endspecify/d' -e '/^\s*wire delayed_/d' -e 's/delayed_//g' \
+	  -e 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' $< > $@.tmp
+	awk '/^module sg13g2_sdfrbp_1 /,/^endmodule/' $@.tmp | grep -q 'buf #0.1 (Q,'
+	awk '/^module sg13g2_dllrq_1 /,/^endmodule/' $@.tmp | grep -q 'buf #0.1 (Q,'
+	! grep -q 'delayed_\|specify' $@.tmp
+	mv $@.tmp $@
+
+# scan shift
+scan-netlist:
+	@$(call tests_tools,openroad)
+	@mkdir -p $(SCAN_WORK)
+	TESTS_DATABASE=$(SCAN_DATABASE) TESTS_NETLIST=$(SCAN_NETLIST) \
+	  $(TESTS_OPENROAD) tests/scan/write_netlist.tcl > $(SCAN_WORK)/write_netlist.log 2>&1 \
+	  || { tail -5 $(SCAN_WORK)/write_netlist.log; exit 1; }
+
+scan-sim: scan-netlist $(TESTS_MODELS) $(SCAN_REPORT)
+	@$(call tests_tools,python3 iverilog vvp)
+	python3 tests/scan/chain_order.py $(SCAN_NETLIST) $(SCAN_REPORT)
+	TESTS_MODELS="$(TESTS_MODELS)" bash tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK)
+
+# one flop's scan input tied low must fail its chain, and only a finished simulation counts
+scan-sim-broken: scan-netlist $(TESTS_MODELS) $(SCAN_REPORT)
+	@$(call tests_tools,awk iverilog vvp)
+	awk -v chain=$(SCAN_BREAK_CHAIN) -v flop=$(SCAN_BREAK_FLOP) -f tests/scan/break_chain.awk \
+	  $(SCAN_REPORT) $(SCAN_NETLIST) > $(SCAN_BROKEN_NETLIST)
+	@status=0; \
+	TESTS_MODELS="$(TESTS_MODELS)" bash tests/scan/run.sh $(SCAN_BROKEN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK) || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^chain $(SCAN_BREAK_CHAIN) .* FAIL' $(SCAN_WORK)/tfi_broken.log; then \
+	  echo "scan-sim-broken: chain $(SCAN_BREAK_CHAIN) fails on the broken copy, as it must"; \
+	else \
+	  echo "scan-sim-broken: the broken copy did not fail on chain $(SCAN_BREAK_CHAIN) (run.sh status $$status)"; exit 1; \
+	fi
+
+# four-state reset
+xprop-netlists:
+	@test -n "$(strip $(XPROP_ALL))" || { echo "$@: no netlist to check"; exit 1; }
+	@$(if $(XPROP_DATABASES),$(call tests_tools,openroad))
+	@mkdir -p $(XPROP_WORK)
+	@for database in $(XPROP_DATABASES); do \
+	  netlist=$(XPROP_WORK)/$$(basename $$database .odb).v; \
+	  echo "writing $$netlist from $$database"; \
+	  TESTS_DATABASE=$$database TESTS_NETLIST=$$netlist $(TESTS_OPENROAD) tests/scan/write_netlist.tcl \
+	    > $$netlist.log 2>&1 || { tail -5 $$netlist.log; exit 1; }; \
+	done
+
+xprop: xprop-netlists $(TESTS_MODELS)
+	@$(call tests_tools,iverilog vvp)
+	@failed=0; \
+	for netlist in $(XPROP_ALL); do \
+	  TESTS_MODELS="$(TESTS_MODELS)" bash tests/xprop/run.sh $$netlist $(XPROP_WORK) $$(basename $$netlist .v) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# with the resets never asserted every netlist must fail, and only a finished simulation counts
+xprop-bad: xprop-netlists $(TESTS_MODELS)
+	@$(call tests_tools,iverilog vvp)
+	@failed=0; \
+	for netlist in $(XPROP_ALL); do \
+	  status=0; \
+	  TESTS_MODELS="$(TESTS_MODELS)" bash tests/xprop/run.sh $$netlist $(XPROP_WORK) $$(basename $$netlist .v)_no_reset +no_reset \
+	    || status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "xprop-bad: $$netlist fails without reset, as it must"; \
+	  else \
+	    echo "xprop-bad: $$netlist did not fail without reset (run.sh status $$status)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+.DEFAULT_GOAL := $(tests_default_goal)
