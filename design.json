@@ -44,7 +44,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=host_errors", "+test=gate_pause",
+                 "+test=underrun", "+test=reset_host", "+test=reset_ch", "+test=reset_reg",
+                 "+test=reset_core", "+test=stop_restart"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tfi_model_pkg.sv",

@@ -305,10 +305,10 @@ of such an address return 0. An access takes about five clk_reg cycles.
      - ACCESS_STATUS
      - RO
      - 0
-     - bit 0 set if a register-port reset ended an access that had
-       reached the core (it completed there), cleared if the reset found
-       no access in the core; bit 1 set by every register-port reset
-       after the core left reset
+     - bit 0 set if a register-port reset cut an open access (reg_req
+       seen and reg_req not yet lowered after reg_ack) that had reached the
+       core, where it completed; cleared if the reset found no such access.
+       Bit 1 set by every register-port reset after the core left reset
    * - 0x0A
      - PHASE_CYCLES
      - RO
@@ -384,8 +384,13 @@ The first transfer after a reset ends behaves as in normal operation once its
 crossings have reopened, which takes at most 12 cycles of the slower of the
 two clocks after the later of the two sides leaves reset.
 
-* After rst_host_n, host_ready rises once the crossing has reopened. The first
-  word taken must carry host_first, or it is dropped as a protocol error.
+* After rst_host_n, host_ready rises once the crossing has reopened and the
+  core has resent its frame records (see :doc:`specification`, "Frame
+  survival"). Each record takes at most 8 clk_host cycles, and there are at
+  most seven (four queued reports, two frames in the store and the closing
+  message), so host_ready is high again within 3 + 12 + 56 = 71 clk_host
+  cycles of the reset pin's rise while both clocks run. The first word taken
+  must carry host_first, or it is dropped as a protocol error.
 * After rst_ch_n, a head's first valid symbol is the first symbol of a track
   of the next frame, with ch_track_start high.
 * After rst_reg_n, reg_req high in the first cycle after the reset ends

@@ -522,6 +522,7 @@ module tfi (
     .irq                (irq),
     .reg_hold           (reg_hold_at_core),
     .reg_peer_reset     (reg_acknowledge_at_core),
+    .reg_own_reset      (reg_request_at_core),
     .control_enable     (control_enable),
     .frame_good         (frame_good),
     .frame_cut          (frame_cut),

@@ -184,7 +184,17 @@ module tfi_frame_ctrl (
   logic       release_pick;
   logic       release_cut;
 
-  assign release_want = is_cut | (is_read & is_drained) | (is_read & {2{ch_closed}});
+  // a channel reset cuts the frame the heads were sending, and the frame behind it if
+  // some head had already started it; a frame no head has reached is read again
+  logic [1:0] requeue;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      requeue[b] = ch_closed && is_read[b] && (1'(b) != older) && is_read[older] && (drained[older] == 4'd0);
+    end
+  end
+
+  assign release_want = is_cut | (is_read & is_drained) | (is_read & {2{ch_closed}} & ~requeue);
   assign release_go = (release_want != 2'b00) && !queue_count[2];
   assign release_pick = release_want[older] ? older : !older;
   assign release_cut = !(is_read[release_pick] && is_drained[release_pick]);
@@ -239,7 +249,9 @@ module tfi_frame_ctrl (
           end
           READ: begin
             drained[b] <= drained[b] | drain_mark[b];
-            if (release_go && (release_pick == 1'(b))) begin
+            if (requeue[b]) begin
+              state[b] <= FULL;
+            end else if (release_go && (release_pick == 1'(b))) begin
               state[b] <= FREE;
             end
           end

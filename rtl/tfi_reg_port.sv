@@ -42,7 +42,8 @@ module tfi_reg_port (
     end
   end
 
-  // four-phase link
+  // four-phase link; the request stays high until the microcontroller has seen reg_ack,
+  // so the core knows whether a register-port reset cut an access short
   logic acknowledge_sync;
   logic access_begin;
 
@@ -66,11 +67,12 @@ module tfi_reg_port (
       reg_rdata <= '0;
     end else if (access_begin) begin
       access_request <= 1'b1;
-    end else if (access_request && acknowledge_sync) begin
-      access_request <= 1'b0;
+    end else if (access_request && acknowledge_sync && !reg_ack) begin
       reg_ack <= 1'b1;
       reg_rdata <= access_rdata;
-    end else if (reg_ack && !req_pin && !acknowledge_sync) begin
+    end else if (access_request && reg_ack && !req_pin) begin
+      access_request <= 1'b0;
+    end else if (reg_ack && !access_request && !acknowledge_sync) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end

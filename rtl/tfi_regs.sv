@@ -14,6 +14,7 @@ module tfi_regs (
   // reg-core crossing, core side
   input  logic        reg_hold,
   input  logic        reg_peer_reset,
+  input  logic        reg_own_reset,
 
   // control and status
   output logic        control_enable,
@@ -94,7 +95,8 @@ module tfi_regs (
       end else if (!request_sync) begin
         access_acknowledge <= 1'b0;
       end
-      if (reg_peer_reset && !peer_reset_seen) begin
+      // a power-up resets both sides together, which is no register-port reset of its own
+      if (reg_peer_reset && !peer_reset_seen && !reg_own_reset) begin
         access_status <= {1'b1, access_open};
       end
     end
