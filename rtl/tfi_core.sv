@@ -41,6 +41,26 @@ module tfi_core #(
   input  logic [3:0]  head_full
 );
 
+  // local copies of the crossing holds
+  // each hold fans out to every head, the readout buffers and fill, so it is registered
+  // in its own band to keep the crossing's flags off long paths. a transfer in the extra
+  // cycle is still blocked by the fifo, which sees the hold directly
+  logic host_hold_west;
+  logic ch_hold_west;
+  logic ch_hold_east;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_hold_west <= 1'b1;
+      ch_hold_west <= 1'b1;
+      ch_hold_east <= 1'b1;
+    end else begin
+      host_hold_west <= host_hold;
+      ch_hold_west <= ch_hold;
+      ch_hold_east <= ch_hold;
+    end
+  end
+
   // fill
   logic        fill_valid;
   logic        fill_buffer_q;
@@ -55,7 +75,7 @@ module tfi_core #(
     .hf_valid     (hf_valid),
     .hf_word      (hf_word),
     .hf_pop       (hf_pop),
-    .host_hold    (host_hold),
+    .host_hold    (host_hold_west),
     .fill_enable  (fill_enable),
     .fill_buffer  (fill_buffer),
     .fill_start   (fill_start),
@@ -119,7 +139,7 @@ module tfi_core #(
     .pass_done          (pass_done),
     .read_start         (read_start),
     .read_buffer        (read_buffer),
-    .ch_hold            (ch_hold),
+    .ch_hold            (ch_hold_west),
     .credit_return      (credit_return),
     .read_last          (read_last),
     .readout_issue      (readout_issue),
@@ -183,7 +203,7 @@ module tfi_core #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .ch_hold           (ch_hold),
+    .ch_hold           (ch_hold_east),
     .read_start        (read_start),
     .read_tag          (read_tag),
     .frame_tag         (frame_tag),
@@ -207,7 +227,7 @@ module tfi_core #(
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .ch_hold    (ch_hold),
+      .ch_hold    (ch_hold_east),
       .frame_tag  (frame_tag),
       .slot_valid (slot_valid[h]),
       .slot_word  (slot_word[h]),
