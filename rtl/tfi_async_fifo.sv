@@ -54,9 +54,11 @@ module tfi_async_fifo #(
   end
 
   assign used = write_binary - read_binary_sync;
-  assign full = write_hold | (write_gray == {~read_gray_sync[DEPTH_LOG2 -: 2], read_gray_sync[DEPTH_LOG2-2:0]});
+  // full leaves the hold out, so the hold flags do not reach the writer's pipeline
+  // enables in the same cycle; a push while the crossing holds is dropped here instead
+  assign full = write_gray == {~read_gray_sync[DEPTH_LOG2 -: 2], read_gray_sync[DEPTH_LOG2-2:0]};
   assign free = write_hold ? '0 : (DEPTH_LOG2 + 1)'(DEPTH) - used;
-  assign write_enable = push & ~full;
+  assign write_enable = push & ~full & ~write_hold;
   assign write_binary_next = write_binary + (DEPTH_LOG2 + 1)'(1);
 
   always_ff @(posedge write_clk) begin
