@@ -1,0 +1,140 @@
+source [file dirname [info script]]/load.tcl
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram.lef
+read_verilog $build/synth.v
+link_design tfi
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+# area from synthesis, with every flop already counted as its scan twin
+set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
+set macro_area 0.0
+set cell_area 0.0
+set scan_extra 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+    set scan_extra [expr {$scan_extra + $scan_area - $area}]
+  }
+}
+
+set utilization 0.52
+set core_area [expr {($macro_area + $cell_area + $scan_extra) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area / 1.5) / $site_width)}]
+set core_height [expr {$row_height * round(1.5 * $core_width / $row_height)}]
+set planned [expr {($macro_area + $cell_area + $scan_extra) / ($core_width * $core_height)}]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+  $macro_area $cell_area $scan_extra $core_width $core_height $planned]
+
+# margins are whole numbers of sites, rows and routing pitches, so tracks stay on the cells' grid
+set margin_x 10.08
+set margin_y 11.34
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+odb::dbDoubleProperty_create $block floorplan_utilization $planned
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# macro column: four facing pairs, back to back in twos, centre channel at mid-height
+# each pair channel holds two banks' input and read registers, and about 300 of their nets leave
+# it sideways on Metal3 and Metal5; at 16 rows they overflowed across the banks
+set pair_channel [expr {30 * $row_height}]
+set back_gap [expr {2 * $row_height}]
+set centre_channel [expr {8 * $row_height}]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+    error "no bank number in [$inst getName]"
+  }
+  lappend banks [list $index $inst]
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 8} {
+  error "expected 8 banks of $sram, found [llength $banks]"
+}
+
+set master [[ord::get_db] findMaster $sram]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+set column_height [expr {8 * $macro_height + 4 * $pair_channel + 2 * $back_gap + $centre_channel}]
+set column_x [expr {$margin_x + $site_width * round(($core_width - $macro_width) / 2 / $site_width)}]
+set column_y [expr {$margin_y + $row_height * round(($core_height - $column_height) / 2 / $row_height)}]
+
+set y $column_y
+foreach entry $banks {
+  lassign $entry index inst
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MX
+    set y [expr {$y + $macro_height + $pair_channel}]
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation R0
+    set y [expr {$y + $macro_height}]
+    if {$index == 3} {
+      set y [expr {$y + $centre_channel}]
+    } elseif {$index == 1 || $index == 5} {
+      set y [expr {$y + $back_gap}]
+    }
+  }
+  # next macro on a row boundary
+  set y [expr {$margin_y + $row_height * ceil(($y - $margin_y) / $row_height - 1e-6)}]
+}
+
+# gaps between banks as placed, since place_macro may move a macro onto the track grid
+proc gap_between {lower upper} {
+  set below [[lindex $::banks $lower 1] getBBox]
+  set above [[lindex $::banks $upper 1] getBBox]
+  list [expr {min([$below xMin], [$above xMin])}] [$below yMax] [expr {max([$below xMax], [$above xMax])}] [$above yMin]
+}
+
+cut_rows -halo_width_x 1.92 -halo_width_y 0
+
+# keep-outs between banks that stand back to back
+foreach gap [list [gap_between 1 2] [gap_between 5 6]] {
+  lassign $gap x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  }
+}
+
+# the centre channel is kept for the clk_core root and the core reset synchronizer: a soft
+# blockage keeps global placement from filling it, which overflowed routing over banks 3 and 4
+lassign [gap_between 3 4] x1 y1 x2 y2
+[odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+
+repair_tie_fanout -separation 0 [get_lib_pins sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI]
+
+# synthesis buffers go, repair_design buffers again from placement
+remove_buffers
+
+source [file dirname [info script]]/pins.tcl
+
+save_stage 2_floorplan.odb
