@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup in ``func`` at
+the slow corner with 5% derates and the locked uncertainties, from the flow's
+own OpenROAD session (ideal clocks before the tree). Overflow is the global
+router's total. Cells are the synthesized netlist's instances, macros
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (cells, core mm2)
+   * - r01 trial synthesis and placement
+     - 2153b26 (flow), RTL before 97cf822
+     - global route
+     - -3.25 (placed), -8.93 (global route)
+     - -1161 (placed)
+     - not run
+     - 10,324
+     - not run
+     - 25,287, 3.43
+
+Records: r01_trial_placement.rst.
