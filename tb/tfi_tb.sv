@@ -1368,6 +1368,7 @@ module tfi_tb;
     frame_record first_only;
     frame_record first_stored;
     frame_record second_stored;
+    frame_record after_stop;
     logic [31:0] value;
     bit completed;
 
@@ -1427,6 +1428,22 @@ module tfi_tb;
     wait_all_reported(20000.0);
     if (first_stored.report_cut || second_stored.report_cut)
       fail("frames drained before rst_core_n not reported good");
+
+    // core reset while clk_ch is stopped, then a whole frame through fill and both
+    // passes before clk_ch restarts: the channel side clears only on restart, and the
+    // core must not write the head FIFOs before it has
+    stop_clock(DOMAIN_CH);
+    wait_ns(random_ns(200.0, 1000.0));
+    reset_pulse(DOMAIN_CORE, random_ns(20.0, 100.0));
+    wait_ns(2000.0);
+    after_stop = new_frame();
+    send_frame(after_stop);
+    wait_first_taken(after_stop, FRAME_WORDS, 60000.0, "frame sent with clk_ch stopped");
+    wait_ns(60000.0);
+    start_clock(DOMAIN_CH);
+    wait_reported(after_stop, 300000.0, "frame after a core reset with clk_ch stopped");
+    if (after_stop.report_cut)
+      fail("frame sent after a core reset with clk_ch stopped reported cut");
   endtask
 
   // random clock stops and resets
