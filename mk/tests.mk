@@ -102,4 +102,18 @@ xprop-bad: xprop-netlists $(TESTS_MODELS)
 	done; \
 	test $$failed -eq 0
 
+# skew, insertion delay and utilization by domain, macro clock pins included
+CLOCK_DATABASE ?= $(or $(TESTS_FINAL_DATABASE),$(TESTS_FLOW)/4_cts.odb)
+CLOCK_SDC ?= constraints/tfi_func.sdc
+CLOCK_SPEF ?= $(wildcard $(TESTS_FLOW)/final_slow.spef)
+
+.PHONY: clock-report
+clock-report:
+	@$(call tests_tools,openroad)
+	@test -f $(CLOCK_DATABASE) || { echo "$@: $(CLOCK_DATABASE) is missing"; exit 1; }
+	@mkdir -p $(TESTS_WORK)
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report.txt
+	@grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report.txt
+
 .DEFAULT_GOAL := $(tests_default_goal)

@@ -1,0 +1,81 @@
+# skew and insertion delay of every clock domain at the slow corner, macro clock
+# pins included, and the utilization of the core
+set database $::env(CLOCK_DATABASE)
+set sdc $::env(CLOCK_SDC)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+set skew_limit 0.6
+set insertion_limit 2.7
+set failures 0
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_lib
+read_db $database
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && is_clock"] {
+      lappend macro_clock_pins $pin
+    }
+  }
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set pins [dict create]
+  foreach pin [concat [all_registers -clock $name -clock_pins] $macro_clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set latest -1e9
+  set earliest 1e9
+  set count 0
+  dict for {pin_name pin} $pins {
+    set pin_clocks [get_property $pin clocks]
+    if {$pin_clocks eq "" || [lsearch -exact [get_name $pin_clocks] $name] < 0} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+    incr count
+  }
+  if {$count == 0} {
+    puts [format "FAIL %-14s no clocked sink found" $name]
+    incr failures
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+  set ok [expr {$skew <= $skew_limit && $latest <= $insertion_limit}]
+  puts [format "%-4s %-14s sinks %5d  insertion %.3f ns  skew %.3f ns" [expr {$ok ? "ok" : "FAIL"}] $name $count $latest $skew]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+# utilization of the core by cells and macros, fill and taps aside
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+  set used [expr {$used + [$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+}
+puts [format "utilization %.1f%% of a %.0f x %.0f um core" [expr {100.0 * $used / $core_area}] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+if {$failures > 0} {
+  puts "CLOCK REPORT FAIL: $failures domains over the skew or insertion target"
+  exit 1
+}
+puts "CLOCK REPORT PASS"
