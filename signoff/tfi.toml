@@ -2,9 +2,12 @@ include = "signoff/tfi.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tfi/synth.v"
-odb = "build/tfi/final.odb"
+odb = "build/tfi/$layout.odb"
 gds = "build/tfi/final.gds"
 
 [[macro]]
@@ -23,3 +26,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock domain; transparent only in shift"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_clear_host.request", "u_host_clear_host.acknowledge", "u_host_clear_core.request", "u_host_clear_core.acknowledge",
+        "u_ch_clear_ch.request", "u_ch_clear_ch.acknowledge", "u_ch_clear_core.request", "u_ch_clear_core.acknowledge",
+        "u_reg_clear_reg.request", "u_reg_clear_reg.acknowledge", "u_reg_clear_core.request", "u_reg_clear_core.acknowledge"]
+reason = "clear handshake flags, levels that each side synchronizes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_fifo.write_gray", "u_host_fifo.read_gray", "u_head_fifo*.write_gray", "u_head_fifo*.read_gray"]
+reason = "Gray pointers of the host and head FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_ctrl.report_toggle", "u_host_port.report_ack_toggle", "u_channel_port.drain_toggle", "u_channel_port.underrun_toggle"]
+reason = "toggle handshakes of the frame reports, drain marks and underrun flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.access_request", "u_regs.access_acknowledge", "u_regs.irq"]
+reason = "four-phase register request and acknowledge, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_fifo.storage", "u_head_fifo*.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_ctrl.report_msg"]
+reason = "report message held from its toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_wdata", "u_regs.access_rdata"]
+reason = "register access fields and read data, held while the request or the acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n", "rst_ch_n", "rst_reg_n"]
+reason = "asynchronous reset pins, released through each domain's reset synchronizer"
