@@ -390,6 +390,32 @@ Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes and
 TopMetal1 stripes, with the block's supply pins on TopMetal1. Metal5 stripes
 cross the macros' Metal4 supply pins. TopMetal2 is left to the chip.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The core area follows from the first synthesis (runs/r01). The eight macros
+take 8 x 784.48 x 191.34 um = 1.20 mm2. The cells take about 0.48 mm2 after
+synthesis, and scan replacement adds about 0.10 mm2, so at 52% the core is
+(1.20 + 0.58) / 0.52 = 3.43 mm2. A 3:2 outline taller than wide gives
+1513 x 2268 um. The column needs 784 um of width, which leaves two bands of
+about 364 um for the logic on either side.
+
+Each pin channel carries, for its two banks, two 64-bit read buses that leave
+at both ends, two 64-bit write buses and two sets of address and control
+(12 wires each), about 280 horizontal wires in all. Metal3 and Metal5 give
+two horizontal tracks every 0.42 um, so a channel of 30 rows (113 um) has
+about 540 tracks and the buses take about half of them. Nothing may cross a
+macro below Metal5, so every bus leaves its channel horizontally and turns
+only in the bands.
+
+A bank read at the slow corner leaves little of the cycle: the macro's clock
+to output is 6.4 to 6.7 ns, 7.0 ns with the 5% derate, against 8.434 ns of
+period less setup uncertainty. The read register therefore sits at the macro
+pins with no logic in between, and the macro clock may lead the bank
+registers by up to 0.3 ns. The host port window is 10 - 6.5 = 3.5 ns inside
+the block for input and for output, which holds only a pin register and its
+wire, so the host port registers share one clock branch.
+
 Test
 ----
 
