@@ -1,5 +1,6 @@
 # skew and insertion delay of every clock domain at the slow corner, macro clock
-# pins included, and the utilization of the core
+# pins included, and the utilization of the core. skew compares late arrivals only,
+# so the 5% derate between early and late is not counted as skew
 set database $::env(CLOCK_DATABASE)
 set sdc $::env(CLOCK_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -44,9 +45,8 @@ foreach clock [all_clocks] {
     set pin_clocks [get_property $pin clocks]
     if {$pin_clocks eq "" || [lsearch -exact [get_name $pin_clocks] $name] < 0} continue
     set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
     set latest [expr {max($latest, $late)}]
-    set earliest [expr {min($earliest, $early)}]
+    set earliest [expr {min($earliest, $late)}]
     incr count
   }
   if {$count == 0} {
