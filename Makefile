@@ -1,10 +1,19 @@
 BUILD ?= build/tfi
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/tfi_func.sdc
+SHIFT_SDC_FILE ?= constraints/tfi_shift.sdc
 PICTURE ?= runs/tfi_placed.png
 CONGESTION_PICTURE ?= runs/tfi_congestion.png
+CI ?= build/ci
+THREADS ?= 4
+JOBS ?= 8
 
-OPENROAD = openroad -threads 4 -no_init -no_splash -exit
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+SIGNOFF = signoff run signoff/tfi.toml -j $(JOBS)
 SCRIPTS = flow/scripts
 SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 ORFS_WORK = $(abspath $(BUILD))/orfs
@@ -12,16 +21,22 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/tfi/base
 
 export BUILD_DIR = $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC_FILE))
+export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
-.PHONY: all synth floorplan grid place congestion picture check early clean FORCE
+.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route gds signoff clean FORCE
+.PHONY: ci-function ci-place ci-early ci-floorplan
 all: place congestion picture check
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 grid: $(BUILD)/2_grid.odb
 place: $(BUILD)/3_place.odb
+place-checks: $(BUILD)/reports/place_checks.txt
 congestion: $(BUILD)/3_groute.odb
 picture: $(PICTURE)
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+gds: $(BUILD)/final.gds
 
 # a stage reruns when the content of its inputs changes, not their time stamps
 define inputs
@@ -31,48 +46,112 @@ $(BUILD)/$(1).md5: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call inputs,synth,$(DESIGN_JSON) $(SOURCES) flow/config.mk))
-$(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
+# synthesis follows the RTL and the flow's settings, not the rest of design.json
+$(eval $(call inputs,synth,$(SOURCES) flow/config.mk))
+$(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/bands.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
 $(eval $(call inputs,grid,$(BUILD)/2_floorplan.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/grid.tcl $(SDC_FILE)))
-$(eval $(call inputs,place,$(BUILD)/2_grid.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
-$(eval $(call inputs,congestion,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/congestion.tcl $(SDC_FILE)))
-$(eval $(call inputs,picture,$(BUILD)/3_place.odb $(SCRIPTS)/picture.tcl))
+$(eval $(call inputs,place,$(BUILD)/2_grid.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/bands.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
+$(eval $(call inputs,place_checks,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/check_place.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,congestion,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/congestion.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,picture,$(BUILD)/3_place.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)/shrink_image.py))
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,route,$(BUILD)/4_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,gds,$(BUILD)/final.def))
+
+stage = $(OPENROAD) $(SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed, log in $(BUILD)/logs/$(1).log"; false; }
 
 # ORFS keeps its own time stamps, so its work area starts empty each time
 $(BUILD)/synth.v: $(BUILD)/synth.md5
 	rm -rf $(ORFS_WORK)
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
-	  $(ORFS_RESULTS)/1_2_yosys.v > $(BUILD)/logs/synth.log 2>&1
+	  $(ORFS_RESULTS)/1_2_yosys.v > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; echo "synthesis failed"; false; }
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/tfi/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.md5
-	$(OPENROAD) $(SCRIPTS)/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/floorplan.log; false)
+	$(call stage,floorplan)
 
 $(BUILD)/2_grid.odb: $(BUILD)/grid.md5
-	$(OPENROAD) $(SCRIPTS)/grid.tcl > $(BUILD)/logs/grid.log 2>&1 || (tail -20 $(BUILD)/logs/grid.log; false)
+	$(call stage,grid)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.md5
-	$(OPENROAD) $(SCRIPTS)/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail -20 $(BUILD)/logs/place.log; false)
+	$(call stage,place)
 	cp $@ $(BUILD)/placed.odb
 
+$(BUILD)/reports/place_checks.txt: $(BUILD)/place_checks.md5
+	$(OPENROAD) $(SCRIPTS)/check_place.tcl > $@.tmp 2>&1 || { grep -E '^FAIL|^check_place|^Error|ERROR' $@.tmp; echo "place checks failed, log in $@.tmp"; false; }
+	mv $@.tmp $@
+
 $(BUILD)/3_groute.odb: $(BUILD)/congestion.md5
-	$(OPENROAD) $(SCRIPTS)/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 || (tail -20 $(BUILD)/logs/congestion.log; false)
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$@ PICTURE=$(BUILD)/reports/groute.png CONGESTION_PICTURE=$(CONGESTION_PICTURE) \
-	  openroad -no_init -no_splash -gui $(SCRIPTS)/picture.tcl > $(BUILD)/logs/congestion_picture.log 2>&1
+	$(call stage,congestion)
+	PICTURE_DB=$@ PICTURE=$(BUILD)/reports/groute.png CONGESTION_PICTURE=$(CONGESTION_PICTURE) \
+	  $(OPENROAD_GUI) $(SCRIPTS)/picture.tcl > $(BUILD)/logs/congestion_picture.log 2>&1
+	klayout -b -r $(SCRIPTS)/shrink_image.py -rd path=$(CONGESTION_PICTURE)
 
 $(PICTURE): $(BUILD)/picture.md5
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/3_place.odb PICTURE=$@ \
-	  openroad -no_init -no_splash -gui $(SCRIPTS)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	test -s $@
+	PICTURE_DB=$(BUILD)/3_place.odb PICTURE=$@ $(OPENROAD_GUI) $(SCRIPTS)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	klayout -b -r $(SCRIPTS)/shrink_image.py -rd path=$@
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.md5
+	$(call stage,cts)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.md5
+	$(call stage,route)
+	cp $@ $(BUILD)/final.odb
+	for mode in func shift; do \
+	  sdc=$(SDC_FILE); test $$mode = func || sdc=$(SHIFT_SDC_FILE); \
+	  REPORT_MODE=$$mode REPORT_SDC=$$sdc $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/logs/report_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -h '^timing' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log | tee $(BUILD)/reports/final_timing.txt
+
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/5_route.odb
+
+# the .lyt names its LEFs from the DEF's folder, or the GDS loses its vias with only a warning
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	  --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=tfi -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; echo "gds failed"; false; }
 
 check: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/placed.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/tfi.toml --early $(BUILD)/placed.odb --out $(BUILD)/early
+	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(BUILD)/early
+
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) --out build/signoff/tfi
+	$(MAKE) scan-sim xprop
+
+# continuous integration
+ci-function:
+	@mkdir -p $(CI)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI)/function 2>&1 | tee $(CI)/function.log \
+	  || { grep -E 'FAIL|ERROR' $(CI)/function.log; echo "ci-function failed"; false; }
+
+ci-place: $(BUILD)/3_place.odb $(BUILD)/reports/place_checks.txt
+	@grep -E '^(worst slack|tns max|arbitration|core reset)' $(BUILD)/logs/place.log | tail -5
+	@tail -1 $(BUILD)/reports/place_checks.txt
+
+ci-early: $(BUILD)/3_place.odb
+	@mkdir -p $(CI)
+	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(CI)/early 2>&1 | tee $(CI)/early.log \
+	  || { grep -E 'FAIL|ERROR' $(CI)/early.log; echo "ci-early failed"; false; }
+
+ci-floorplan: $(BUILD)/3_place.odb
+	CHECK_DATABASE=$(BUILD)/placed.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log \
+	  || { grep '^FAIL' $(BUILD)/logs/check.log; echo "ci-floorplan failed"; false; }
 
 clean:
 	rm -rf $(BUILD)
+
+include mk/tests.mk

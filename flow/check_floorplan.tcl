@@ -103,6 +103,44 @@ if {[llength $banks] == 8} {
     }
   }
   verdict $soft "soft blockage in the centre channel"
+
+  # pair channels take the rows that the core leaves spare
+  foreach {lower upper} {0 1 2 3 4 5 6 7} {
+    set rows [expr {([[dict get $box_of $upper] yMin] - [[dict get $box_of $lower] yMax]) / (3.78 * $dbu)}]
+    verdict [expr {$rows >= 36}] [format "channel of banks %d and %d %.1f rows (36 at least)" $lower $upper $rows]
+  }
+  set column [dict get $box_of 0]
+  set margin [expr {([[dict get $box_of 0] yMin] - [$core yMin]) / (3.78 * $dbu)}]
+  verdict [expr {$margin >= 10}] [format "%.1f rows below the column (10 at least)" $margin]
+
+  # fences: every member inside its own, tfi_addr_gen against the column at mid-height
+  foreach name {west addr east south} {
+    set group [$block findGroup $name]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      verdict 0 "fence $name"
+      continue
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    set outside 0
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach boundary $boxes {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+            && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+          set inside 1
+        }
+      }
+      incr outside [expr {!$inside}]
+    }
+    verdict [expr {[llength [$group getInsts]] > 0 && $outside == 0}] \
+      "fence $name: [llength [$group getInsts]] cells, $outside outside"
+    if {$name eq "addr"} {
+      set boundary [lindex $boxes 0]
+      verdict [expr {[$column xMin] - [$boundary xMax] <= 3 * $dbu && [$boundary yMin] < $channel_middle && [$boundary yMax] > $channel_middle}] \
+        "address fence against the column at the centre channel"
+    }
+  }
 }
 
 # pins
@@ -311,6 +349,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     "chain $chain: $count flops to [expr {$ended eq "" ? "nowhere" : $ended}][expr {[llength $problems] ? ", [lrange $problems 0 3]" : ""}]"
   if {$last ne ""} {
     verdict [expr {![scan_first_stage $last $domains]}] "chain $chain ends on [$last getName], no synchronizer's first stage"
+    verdict [scan_has_reset $last] "chain $chain ends on a flop with a reset"
   }
   lappend lengths $count
 }

@@ -62,10 +62,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # macro column: four facing pairs, back to back in twos, centre channel at mid-height
 # each pair channel holds two banks' input and read registers, and about 300 of their nets leave
-# it sideways on Metal3 and Metal5; at 16 rows they overflowed across the banks
-set pair_channel [expr {30 * $row_height}]
-set back_gap [expr {2 * $row_height}]
-set centre_channel [expr {8 * $row_height}]
+# it sideways on Metal3 and Metal5, so the rows that the core leaves spare go to these channels.
+# twelve rows stay above and below the column, where the south band's nets pass bank 0.
+set master [[ord::get_db] findMaster $sram]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+set core_rows [expr {round($core_height / $row_height)}]
+set macro_rows [expr {int(ceil($macro_height / $row_height))}]
+set edge_rows 12
+set back_rows 2
+set centre_rows 8
+set pair_rows [expr {($core_rows - 8 * $macro_rows - 2 * $back_rows - $centre_rows - 2 * $edge_rows) / 4}]
+set pair_channel [expr {$pair_rows * $row_height}]
+set back_gap [expr {$back_rows * $row_height}]
+set centre_channel [expr {$centre_rows * $row_height}]
+puts [format "floorplan: pair channels %d rows, %d rows above and below the column" $pair_rows $edge_rows]
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -80,9 +91,6 @@ if {[llength $banks] != 8} {
   error "expected 8 banks of $sram, found [llength $banks]"
 }
 
-set master [[ord::get_db] findMaster $sram]
-set macro_width [expr {[$master getWidth] / double($dbu)}]
-set macro_height [expr {[$master getHeight] / double($dbu)}]
 set column_height [expr {8 * $macro_height + 4 * $pair_channel + 2 * $back_gap + $centre_channel}]
 set column_x [expr {$margin_x + $site_width * round(($core_width - $macro_width) / 2 / $site_width)}]
 set column_y [expr {$margin_y + $row_height * round(($core_height - $column_height) / 2 / $row_height)}]
@@ -134,6 +142,49 @@ repair_tie_fanout -separation 0 [get_lib_pins sg13g2_stdcell_slow_1p08V_125C/sg1
 
 # synthesis buffers go, repair_design buffers again from placement
 remove_buffers
+
+# fences for the bands, with a free strip along the column for the banks' own logic and repair buffers
+source [file dirname [info script]]/bands.tcl
+set core_left $margin_x
+set core_right [expr {$margin_x + $core_width}]
+set core_bottom $margin_y
+set core_top [expr {$margin_y + $core_height}]
+proc bank_edge {index edge} {
+  expr {[[[lindex $::banks $index 1] getBBox] $edge] / double($::dbu)}
+}
+set column_left [bank_edge 0 xMin]
+set column_right [bank_edge 0 xMax]
+set column_bottom [bank_edge 0 yMin]
+set centre [expr {([bank_edge 3 yMax] + [bank_edge 4 yMin]) / 2.0}]
+set strip 40.32
+set halo 1.92
+set west_edge [expr {$column_left - $strip}]
+set east_edge [expr {$column_right + $strip}]
+set south_top [expr {$core_bottom + 36 * $row_height}]
+
+# the placer takes the blockages' area off every fence (GPL-0305 on a small one),
+# so the address fence is larger than tfi_addr_gen needs
+set addr_width 120.0
+set addr_left [expr {$column_left - $halo - $addr_width}]
+set addr_low [expr {$centre - 80 * $row_height}]
+set addr_high [expr {$centre + 80 * $row_height}]
+
+set members [band_members $block]
+dict for {band insts} $members {
+  if {$band ne "free"} {
+    puts [format "floorplan: %s band %d cells, %.0f um2" $band [llength $insts] [band_area $insts]]
+  }
+}
+# the south band sits in the corners beside bank 0, since its nets overflowed when it lay under the column
+band_fence $block south [list \
+  [list $core_left $core_bottom $west_edge $south_top] \
+  [list $east_edge $core_bottom $core_right $south_top]] [dict get $members south]
+band_fence $block west [list \
+  [list $core_left $south_top $west_edge $addr_low] \
+  [list $core_left $addr_low $addr_left $addr_high] \
+  [list $core_left $addr_high $west_edge $core_top]] [dict get $members west]
+band_fence $block addr [list [list $addr_left $addr_low [expr {$column_left - $halo}] $addr_high]] [dict get $members addr]
+band_fence $block east [list [list $east_edge $south_top $core_right $core_top]] [dict get $members east]
 
 source [file dirname [info script]]/pins.tcl
 

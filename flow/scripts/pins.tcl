@@ -23,6 +23,15 @@ place_pin -pin_name clk_core -layer Metal3 -location [list 0 $middle] -pin_size 
 clear_io_pin_constraints
 set_io_pin_constraint -pin_names [port_names {host_* clk_host}] -region left:*
 set_io_pin_constraint -pin_names [port_names {ch_* clk_ch}] -region right:*
-set_io_pin_constraint -pin_names [port_names {reg_* rst_* test_mode scan_* clk_reg clk_test}] -region bottom:*
+
+# south pins stay clear of the column, since nothing routes upright across bank 0
+set column_left [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_left [expr {min($column_left, [[$inst getBBox] xMin])}]
+  }
+}
+set_io_pin_constraint -pin_names [port_names {reg_* rst_* test_mode scan_* clk_reg clk_test}] \
+  -region bottom:0-[expr {$column_left / $dbu - 20}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20

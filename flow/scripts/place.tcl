@@ -1,35 +1,65 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/bands.tcl
+source [file dirname [info script]]/summary.tcl
 open_stage 2_grid.odb
+set block [ord::get_db_block]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_*}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}
 
 # global placement, pins placed again once their cells have a place
 global_placement -skip_io -density 0.60
 source [file dirname [info script]]/pins.tcl
-global_placement -density 0.60
+global_placement -density 0.60 -timing_driven
+
+# the clk_core mux and the core reset synchronizer stand in the centre channel
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux_core* [$inst getName]] || [string match u_reset_sync_core.* [$inst getName]]} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # scan chains by location, then their pins
 stitch_scan_chains $build/reports/scan_chains.txt
 source [file dirname [info script]]/pins.tcl
 
-# scan_en is constant in func, and repair_design skips a constant net: free it while buffering
 estimate_parasitics -placement
+timing_summary "global placement"
+
+# buf_1 fanout trees cost 0.5 ns a stage, so repair builds with buf_2 and up
+set_dont_use sg13g2_buf_1
+
+# scan_en is constant in func, and repair_design skips a constant net: free it while buffering
 buffer_ports
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+puts "bands: [band_adopt $block] repair cells join a fence"
+detailed_placement -max_displacement {1000 500}
 
-detailed_placement
+estimate_parasitics -placement
+timing_summary "repair_design"
+
+# margin for the detours that global route adds to the long nets to banks 0 and 7
+repair_timing -setup -setup_margin 0.3
+puts "bands: [band_adopt $block] repair cells join a fence"
+detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 optimize_mirroring
 
 estimate_parasitics -placement
+timing_summary "repair_timing"
 report_design_area
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $build/reports/place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.rpt
-report_worst_slack -max
-report_tns
 foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
   puts [format "worst setup %s %.3f" [get_full_name [get_property $path endpoint_clock]] [get_property $path slack]]
 }

@@ -92,6 +92,22 @@ proc scan_second_stage {inst domains} {
   expr {[llength $found] == 1 ? [lindex $found 0] : ""}
 }
 
+# a flop without a reset has RESET_B tied high
+proc scan_has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [scan_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  if {[scan_is_bterm $driver]} {
+    return 1
+  }
+  expr {![string match *tie* [[[$driver getInst] getMaster] getName]]}
+}
+
 proc scan_net {block name} {
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
@@ -110,10 +126,15 @@ proc scan_output_net {block inst name} {
   return $net
 }
 
+# the new cell also joins its neighbour's fence, if it has one
 proc scan_place_near {inst other} {
   set box [$other getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
+  set group [$other getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
 }
 
 proc stitch_scan_chains {report} {
@@ -222,6 +243,27 @@ proc stitch_scan_chains {report} {
           && [dict get $domains [$before getName]] eq [dict get $domains [$inst getName]]} {
         lset members [expr {$index - 1}] $inst
         lset members $index $before
+      }
+    }
+    lappend fixed $members
+  }
+  set chains $fixed
+
+  # scan_out must be known after reset in func, so the nearest flop with a reset in the last
+  # domain moves to the end of each chain
+  set fixed {}
+  foreach members $chains {
+    set last [lindex $members end]
+    if {![scan_has_reset $last]} {
+      for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        set name [$inst getName]
+        if {[scan_has_reset $inst] && ![dict exists $first_stages $name]
+            && ![dict exists $followers $name] && ![dict exists $leaders $name]
+            && [dict get $domains $name] eq [dict get $domains [$last getName]]} {
+          set members [concat [lreplace $members $index $index] [list $inst]]
+          break
+        }
       }
     }
     lappend fixed $members

@@ -1,0 +1,65 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/summary.tcl
+open_stage 4_cts.odb
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
+
+# global route drops the tree's double-spacing rule on its trunk nets to relieve congestion (GRT-0273),
+# so the rule goes before the first pass
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# global route
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.25
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary "global route"
+
+# long nets lose setup to detours, so repair once more on the routed estimate
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+timing_summary "global route repaired"
+
+# antenna diodes, then fill cells without decap
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# detailed route, and once more for antennas that the routed wires show
+set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/antenna.rpt
+
+# the database and DEF before extraction, which drops the router's patches
+save_stage 5_route.odb
+write_def $build/final.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+timing_summary "routed"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3

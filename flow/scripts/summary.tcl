@@ -1,0 +1,25 @@
+proc path_line {path} {
+  format "%8.3f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+proc timing_summary {stage} {
+  puts "== $stage"
+  report_worst_slack -max -digits 3
+  report_tns -digits 1
+  set paths [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1]
+  set paths [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths]
+  foreach path [lrange $paths 0 9] {
+    puts "worst [path_line $path]"
+  }
+  foreach path [find_timing_paths -path_delay max -from [get_cells -quiet u_reset_sync_core.*] -group_path_count 1] {
+    puts "core reset [path_line $path]"
+  }
+  set starts [get_cells -quiet u_core.u_addr_gen.*]
+  set ends [get_pins -quiet u_core.g_bank*.u_bank.address_q*/D]
+  if {[llength $starts] && [llength $ends]} {
+    foreach path [find_timing_paths -path_delay max -from $starts -to $ends -group_path_count 1] {
+      puts "arbitration [path_line $path]"
+    }
+  }
+}
