@@ -4,7 +4,7 @@ SDC_FILE ?= constraints/tfi_func.sdc
 SHIFT_SDC_FILE ?= constraints/tfi_shift.sdc
 PICTURE ?= runs/tfi_placed.png
 CONGESTION_PICTURE ?= runs/tfi_congestion.png
-CI ?= build/ci
+CI_OUT ?= build/ci
 THREADS ?= 4
 JOBS ?= 8
 
@@ -128,24 +128,27 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(BUILD)/early
 
+# the simulations run even when sign-off fails, and either failure fails the target
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) --out build/signoff/tfi
-	$(MAKE) scan-sim xprop
+	@failed=""; \
+	$(SIGNOFF) --out build/signoff/tfi || failed="$$failed sign-off"; \
+	$(MAKE) scan-sim xprop || failed="$$failed simulations"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # continuous integration
 ci-function:
-	@mkdir -p $(CI)
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI)/function 2>&1 | tee $(CI)/function.log \
-	  || { grep -E 'FAIL|ERROR' $(CI)/function.log; echo "ci-function failed"; false; }
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function 2>&1 | tee $(CI_OUT)/function.log \
+	  || { grep -E 'FAIL|ERROR' $(CI_OUT)/function.log; echo "ci-function failed"; false; }
 
 ci-place: $(BUILD)/3_place.odb $(BUILD)/reports/place_checks.txt
 	@grep -E '^(worst slack|tns max|arbitration|core reset)' $(BUILD)/logs/place.log | tail -5
 	@tail -1 $(BUILD)/reports/place_checks.txt
 
 ci-early: $(BUILD)/3_place.odb
-	@mkdir -p $(CI)
-	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(CI)/early 2>&1 | tee $(CI)/early.log \
-	  || { grep -E 'FAIL|ERROR' $(CI)/early.log; echo "ci-early failed"; false; }
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(CI_OUT)/early 2>&1 | tee $(CI_OUT)/early.log \
+	  || { grep -E 'FAIL|ERROR' $(CI_OUT)/early.log; echo "ci-early failed"; false; }
 
 ci-floorplan: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/placed.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log \
