@@ -28,5 +28,14 @@ included.
      - 10,324
      - not run
      - 25,287, 3.43
+   * - r03 placement closure
+     - 1f7fbf5
+     - global route
+     - +0.311 (placed)
+     - 0.0 (placed)
+     - not run
+     - 8
+     - not run
+     - 25,287, 3.43
 
-Records: r01_trial_placement.rst.
+Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst.

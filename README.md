@@ -23,8 +23,8 @@ below and in `signoff/pending`.
 | coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
 | size | about 31,000 instances (planned) | 25,287 cells after synthesis, LANES 8 | runs/r01 |
-| starting utilization | 52% | 52.0% at the floorplan, 53.9% placed | runs/r01 |
-| setup at slow, func | 8.695 ns, slack not negative | placed WNS -3.25 ns (open) | runs/r01 |
+| starting utilization | 52% | 52.0% at the floorplan, 53.9% placed | runs/r03 |
+| setup at slow, func | 8.695 ns, slack not negative | placed WNS +0.311 ns, global-route overflow 8 | runs/r03 |
 | sign-off in func and shift | SIGNOFF PASS | not run: no routed layout yet | |
 | skew, insertion delay | 0.6 ns, 2.7 ns in every domain | not measured: no clock tree yet | |
 | static IR drop | 2.5% per rail | not run | |
