@@ -26,7 +26,7 @@ below and in `signoff/pending`.
 | starting utilization | 52% | 52.0% at the floorplan, 53.9% placed | runs/r03 |
 | setup at slow, func | 8.695 ns, slack not negative | placed WNS +0.311 ns, global-route overflow 8 | runs/r03 |
 | sign-off in func and shift | SIGNOFF PASS | not run: no routed layout yet | |
-| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | not measured: no clock tree yet | |
+| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core 0.708 ns skew, 2.638 ns insertion; clk_host 0.004, 1.323; clk_ch 0.002, 0.988; clk_reg 0.001, 0.628 (before routing) | `make clock-report` on 4_cts.odb |
 | static IR drop | 2.5% per rail | not run | |
 
 ## Documents
@@ -54,3 +54,19 @@ counts as signed off.
 | `bash .ci/run` | the test command: function checks, flow through placement, early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, databases under build/tfi/ |
 | `make signoff` | the whole flow and `signoff run signoff/tfi.toml` with the project's own scripts |
+| `make scan-sim`, `make xprop`, `make clock-report` | the project's own checks: scan shift through all eight chains, the four-state reset simulation, and skew, insertion delay and utilization by domain |
+
+## Status
+
+Closed: the specification and interface, the reference model and the
+self-checking testbench (ten runs, all passing), coverage and mutants, the
+gate-level runs on the synthesized netlist, the crossings and structure checks
+on the placed netlist, and a placement that meets setup at slow with 5% OCV
+(runs/r03). The flow runs in CI from a clean checkout through placement, the
+early sign-off and the floorplan check.
+
+Open, each listed in `signoff/pending`: detailed routing, GDS and everything
+that judges them, so no whole `signoff run` has been made; clk_core skew over
+its target after the clock tree; the eight-lane design is 25,287 cells
+against a planned 31,000 (runs/r01). RTL freeze has not been declared.
+
