@@ -35,7 +35,8 @@ First review
      - Every requester's address register, the readout's head order and the
        grants sit in tfi_addr_gen; the east band returns credits one cycle
        late. The longest one-cycle path is about 1.7 mm.
-     - placed timing at slow with the arbitration path reported (runs/)
+     - placed timing at slow with the arbitration path reported
+       (runs/r03, +1.897 ns)
    * - O3
      - At 4 lanes a pass writes half a parity word at a time and a tied-off
        bit mask clobbers the other half; fill and passes take 82% of the
@@ -115,7 +116,8 @@ First review
      - minor
      - Measured per domain by the project's own script after each clock
        tree, macro clock pins included.
-     - own skew and insertion script (not yet built, see signoff/pending)
+     - ``make clock-report`` (tests/clock) after the clock tree; clk_core
+       skew is over its target and listed in signoff/pending
    * - B3
      - The cell ceiling of 62,000 allows three times the planned logic.
      - minor
@@ -128,13 +130,14 @@ First review
      - costs a milestone
      - clk_core enters at mid-height on the west edge and its root sits in
        the centre channel between pairs 1 and 2.
-     - own insertion script after the clock tree (not yet built)
+     - ``make clock-report`` after the clock tree (clk_core insertion
+       2.638 ns)
    * - B5
      - The west end of each macro channel carries about 300 of some 416
        horizontal tracks at 8 lanes.
      - minor
      - Channels are sized from global route.
-     - global-route overflow at placement (runs/)
+     - global-route overflow at placement (runs/r03, 8)
 
 Second review
 -------------
