@@ -37,5 +37,15 @@ included.
      - 8
      - not run
      - 25,287, 3.43
+   * - r04 clock tree and routing
+     - 1f7fbf5
+     - detailed route, not finished
+     - -1.12 (global route after the tree)
+     - -15.3
+     - +0.050 (after the tree)
+     - 0
+     - 1,626 router violations at iteration 5
+     - 25,287 synthesized, 56.5% after the tree
 
-Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst.
+Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
+r04_clock_tree_and_route.rst.
