@@ -116,4 +116,19 @@ clock-report:
 	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report.txt
 	@grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report.txt
 
+# the floorplan check must fail on a placed database with one bank flipped
+FLOORPLAN_BAD_DATABASE = $(TESTS_WORK)/floorplan/flipped.odb
+
+.PHONY: floorplan-bad
+floorplan-bad:
+	@$(call tests_tools,openroad)
+	@test -f $(TESTS_FLOW)/placed.odb || { echo "$@: $(TESTS_FLOW)/placed.odb is missing"; exit 1; }
+	@mkdir -p $(TESTS_WORK)/floorplan
+	SOURCE_DB=$(TESTS_FLOW)/placed.odb TARGET_DB=$(FLOORPLAN_BAD_DATABASE) $(TESTS_OPENROAD) tests/floorplan/flip_bank.tcl
+	@if CHECK_DATABASE=$(FLOORPLAN_BAD_DATABASE) openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(TESTS_WORK)/floorplan/check.log 2>&1; then \
+	  echo "$@: the check passed a flipped bank"; exit 1; \
+	fi
+	@grep '^FAIL' $(TESTS_WORK)/floorplan/check.log
+	@echo "$@: the check rejects a flipped bank, as it must"
+
 .DEFAULT_GOAL := $(tests_default_goal)
