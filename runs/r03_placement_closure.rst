@@ -48,3 +48,7 @@ The layout picture is runs/tfi_placed.png and the congestion map
 runs/tfi_congestion.png. The early sign-off (lock, sdc, constrained,
 exceptions) and the floorplan check pass on this placement. Timing here uses
 ideal clocks and estimated wires; hold is not judged before the clock tree.
+
+The placed netlist, with its scan chains, was proved equal to the
+synthesized one in functional mode (``signoff run signoff/tfi.toml --only
+equiv,size -D layout=placed``; synth_cells 25,238 for the RTL of this run).
