@@ -17,16 +17,16 @@ below and in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload` |
-| fill and both passes | within 85% of the frame (11,187 clk_core cycles) | 5,216 cycles (47%) | bench run `workload` |
-| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 37,285 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops; resets host 2, ch 2, reg 2, core 1; 1 frame good, 5 cut, all flagged | bench run `stop_restart` |
-| coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
-| size | about 31,000 instances (planned) | 25,287 cells after synthesis, LANES 8 | runs/r01 |
-| starting utilization | 52% | 52.0% at the floorplan, 53.9% placed | runs/r03 |
-| setup at slow, func | 8.695 ns, slack not negative | placed WNS +0.311 ns, global-route overflow 8 | runs/r03 |
+| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, commit 6e4e9d8 |
+| fill and both passes | within 85% of the frame (11,187 clk_core cycles) | 5,216 cycles (47%) | bench run `workload`, commit 6e4e9d8 |
+| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 37,285 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops; resets host 2, ch 2, reg 2, core 1; 1 frame good, 5 cut, all flagged | bench run `stop_restart`, commit 6e4e9d8 |
+| coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, commit 6e4e9d8 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 6e4e9d8 |
+| size | about 31,000 instances (planned) | 25,287 cells after synthesis, LANES 8 | runs/r01, commit 2153b26 |
+| starting utilization | 52% | 52.0% at the floorplan, 53.9% placed | runs/r03, commit 1f7fbf5 |
+| setup at slow, func | 8.695 ns, slack not negative | placed WNS +0.311 ns, global-route overflow 8 | runs/r03, commit 1f7fbf5 |
 | sign-off in func and shift | SIGNOFF PASS | not run: no routed layout yet | |
-| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core 0.708 ns skew, 2.638 ns insertion; clk_host 0.004, 1.323; clk_ch 0.002, 0.988; clk_reg 0.001, 0.628 (before routing) | `make clock-report` on 4_cts.odb |
+| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core 0.708 ns skew, 2.638 ns insertion; clk_host 0.004, 1.323; clk_ch 0.002, 0.988; clk_reg 0.001, 0.628 (before routing) | runs/r04, `make clock-report` on 4_cts.odb, commit 1f7fbf5 |
 | static IR drop | 2.5% per rail | not run | |
 
 ## Documents
