@@ -21,7 +21,7 @@ module tfi_addr_gen (
   output logic             pass_issue,
   output logic             pass_issue_first,
   output logic             pass_issue_last,
-  output logic [1:0]       pass_write_index,
+  output logic             pass_write_advance,
   output logic             pass_done,
 
   // readout
@@ -234,7 +234,6 @@ module tfi_addr_gen (
   assign pw_track = pass_c2 ? pw_outer[2:0] : {2'b11, pw_index[0]};
   assign pw_row = pass_c2 ? {3'b111, pw_index} : pw_outer;
   assign pw_address = {pass_buffer_q, pw_track, pw_row};
-  assign pass_write_index = pw_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,6 +335,7 @@ module tfi_addr_gen (
 
   assign ro_grant = ro_request;
   assign pw_grant = |pw_win;
+  assign pass_write_advance = pw_grant;
   assign pr_grant = |pr_win;
   assign fill_grant = |fw_win;
 

@@ -99,7 +99,7 @@ module tfi_core #(
   logic             pass_issue;
   logic             pass_issue_first;
   logic             pass_issue_last;
-  logic [1:0]       pass_write_index;
+  logic             pass_write_advance;
   logic [3:0]       credit_return;
   logic             readout_issue;
   logic [1:0]       readout_issue_head;
@@ -135,7 +135,7 @@ module tfi_core #(
     .pass_issue         (pass_issue),
     .pass_issue_first   (pass_issue_first),
     .pass_issue_last    (pass_issue_last),
-    .pass_write_index   (pass_write_index),
+    .pass_write_advance (pass_write_advance),
     .pass_done          (pass_done),
     .read_start         (read_start),
     .read_buffer        (read_buffer),
@@ -184,7 +184,7 @@ module tfi_core #(
     .issue             (pass_issue),
     .issue_first       (pass_issue_first),
     .issue_last        (pass_issue_last),
-    .write_index       (pass_write_index),
+    .write_advance     (pass_write_advance),
     .bank_read_data    (bank_read_data),
     .bank_read_pass    (bank_read_pass),
     .parity_ready      (parity_ready),

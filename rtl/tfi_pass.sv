@@ -9,7 +9,7 @@ module tfi_pass #(
   input  logic             issue,
   input  logic             issue_first,
   input  logic             issue_last,
-  input  logic [1:0]       write_index,
+  input  logic             write_advance,
 
   input  logic [7:0][63:0] bank_read_data,
   input  logic [7:0]       bank_read_pass,
@@ -95,28 +95,28 @@ module tfi_pass #(
     );
   end
 
-  // parity holding register, written while the lanes take the next codeword
+  // parity holding register, written while the lanes take the next codeword; each lane's
+  // register shifts up a symbol after every pass write, so the symbol to write is always its
+  // upper byte and the write data leaves straight from flops
   logic                   hold_clk;
   logic [LANES-1:0][31:0] hold;
 
   tfi_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (parity_ready),
+    .enable      (parity_ready | write_advance),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= lane_parity;
+    for (int k = 0; k < LANES; k++) begin
+      hold[k] <= parity_ready ? lane_parity[k] : {hold[k][23:0], 8'h00};
+    end
   end
 
-  // write j carries parity symbol j, the upper lane register first
-  logic [1:0] hold_symbol;
-
-  assign hold_symbol = 2'd3 - write_index;
-
+  // write j carries parity symbol 3 - j, the upper lane register byte first
   for (genvar k = 0; k < LANES; k++) begin : g_write
-    assign write_data[8*k +: 8] = hold[k][8*hold_symbol +: 8];
+    assign write_data[8*k +: 8] = hold[k][31:24];
   end
 
   assign write_byte_enable = 8'hff;
