@@ -6,6 +6,9 @@ PICTURE ?= runs/tfi_placed.png
 CONGESTION_PICTURE ?= runs/tfi_congestion.png
 CI_OUT ?= build/ci
 THREADS ?= 4
+# detailed-routing passes; the router's own default is 64 (runs/r05)
+ROUTE_ITERATIONS ?= 5
+export ROUTE_ITERATIONS
 JOBS ?= 8
 
 SHELL = /bin/bash
@@ -13,7 +16,7 @@ SHELL = /bin/bash
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
-SIGNOFF = signoff run signoff/tfi.toml -j $(JOBS)
+SIGNOFF = signoff run signoff/tfi.toml -j $(JOBS) -D build=$(BUILD)
 SCRIPTS = flow/scripts
 SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 ORFS_WORK = $(abspath $(BUILD))/orfs
@@ -23,7 +26,7 @@ export BUILD_DIR = $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
-.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route gds signoff clean FORCE
+.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco gds views signoff clean FORCE
 .PHONY: ci-function ci-place ci-early ci-floorplan
 all: place congestion picture check
 
@@ -36,7 +39,9 @@ congestion: $(BUILD)/3_groute.odb
 picture: $(PICTURE)
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
 gds: $(BUILD)/final.gds
+views: $(BUILD)/views/tfi_fast.lib
 
 # a stage reruns when the content of its inputs changes, not their time stamps
 define inputs
@@ -55,7 +60,13 @@ $(eval $(call inputs,place_checks,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCR
 $(eval $(call inputs,congestion,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/congestion.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
 $(eval $(call inputs,picture,$(BUILD)/3_place.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)/shrink_image.py))
 $(eval $(call inputs,cts,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
-$(eval $(call inputs,route,$(BUILD)/4_cts.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+# a setting that a stage reads from the environment joins its inputs as a file
+$(BUILD)/route_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call inputs,route,$(BUILD)/4_cts.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,gds,$(BUILD)/final.def))
 
 stage = $(OPENROAD) $(SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed, log in $(BUILD)/logs/$(1).log"; false; }
@@ -99,6 +110,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.md5
 
 $(BUILD)/5_route.odb: $(BUILD)/route.md5
 	$(call stage,route)
+
+# the last violations are repaired on the routed database, and its result is the final layout
+$(BUILD)/6_eco.odb: $(BUILD)/eco.md5
+	$(call stage,eco)
 	cp $@ $(BUILD)/final.odb
 	for mode in func shift; do \
 	  sdc=$(SDC_FILE); test $$mode = func || sdc=$(SHIFT_SDC_FILE); \
@@ -106,7 +121,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.md5
 	done
 	grep -h '^timing' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log | tee $(BUILD)/reports/final_timing.txt
 
-$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/5_route.odb
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/6_eco.odb
 
 # the .lyt names its LEFs from the DEF's folder, or the GDS loses its vias with only a warning
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -122,17 +137,29 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; echo "gds failed"; false; }
 
+# views for the chip level, each corner in a session of its own
+$(BUILD)/views/tfi_fast.lib: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(@D)) $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_$$corner.log; echo "views failed at $$corner"; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(@D)/tfi.gds
+
 check: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/placed.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(BUILD)/early
 
-# the simulations run even when sign-off fails, and either failure fails the target
+# the own scripts run even when sign-off fails, and any failure fails the target; the
+# stop-restart figures are the bench's, read from sign-off's report
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	$(SIGNOFF) --out build/signoff/tfi || failed="$$failed sign-off"; \
 	$(MAKE) scan-sim xprop || failed="$$failed simulations"; \
+	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	python3 flow/stop_restart.py build/signoff/tfi/report.json | tee $(BUILD)/reports/stop_restart.txt || failed="$$failed stop-restart"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # continuous integration

@@ -105,7 +105,7 @@ xprop-bad: xprop-netlists $(TESTS_MODELS)
 # skew, insertion delay and utilization by domain, macro clock pins included
 CLOCK_DATABASE ?= $(or $(TESTS_FINAL_DATABASE),$(TESTS_FLOW)/4_cts.odb)
 CLOCK_SDC ?= constraints/tfi_func.sdc
-CLOCK_SPEF ?= $(wildcard $(TESTS_FLOW)/final_slow.spef)
+CLOCK_SPEF ?= $(wildcard $(TESTS_FLOW)/final.spef)
 
 .PHONY: clock-report
 clock-report:

@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build/tfi"
 layout = "final"
 
 [files]
-synth = "build/tfi/synth.v"
-odb = "build/tfi/$layout.odb"
-gds = "build/tfi/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$layout.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -7,6 +7,10 @@ source $platform_dir/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the clock report reads the extracted wires of the final layout
+if {$::env(REPORT_MODE) eq "func"} {
+  write_spef $build/final.spef
+}
 
 # worst slack of each corner, extracted
 foreach corner $corners {

@@ -42,10 +42,18 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# detailed route, and once more for antennas that the routed wires show
-set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1]
+# the placed and filled database before detailed routing, to restart the router from
+save_stage 5_1_fill.odb
+
+# detailed route with a bounded number of passes (ROUTE_ITERATIONS), markers after each pass;
+# what is left stands in the report and in the sign-off's drc. The antenna round that the
+# routed wires call for runs only on a clean route, since it reruns the router's first passes.
+set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1]
 detailed_route {*}$route_options
-if {[check_antennas]} {
+set route_violations [detailed_route_num_drvs]
+puts "route: $route_violations violations left after $::env(ROUTE_ITERATIONS) passes"
+if {$route_violations == 0 && [check_antennas]} {
   remove_fillers
   repair_antennas sg13g2_antennanp
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -54,12 +62,4 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $build/reports/antenna.rpt
 
-# the database and DEF before extraction, which drops the router's patches
 save_stage 5_route.odb
-write_def $build/final.def
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-timing_summary "routed"
-report_worst_slack -min -digits 3
-report_tns -min -digits 3

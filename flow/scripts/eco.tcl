@@ -1,0 +1,94 @@
+# ECO on the routed database: timing from the extracted wires at slow and fast, setup and hold
+# repaired where they miss, and only the nets whose pins changed or moved routed again
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/summary.tcl
+open_stage 5_route.odb
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+timing_summary "routed, extracted"
+
+# shift paths get hold repair too, so scan_en is left free while judging hold
+# (sta::worst_slack_cmd gives seconds)
+proc worst_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  set worst [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $worst
+}
+proc worst_setup {} {
+  expr {[sta::worst_slack_cmd max] * 1e9}
+}
+set setup [worst_setup]
+set hold [worst_hold]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup $hold]
+
+set margin_setup 0.0
+set margin_hold 0.02
+if {$setup < $margin_setup || $hold < 0.0} {
+  # each cell's master and place before the edits
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  remove_fillers
+  # the route stage's layers and adjustment, which a new session does not keep
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2-Metal5 0.25
+  global_route -start_incremental
+  if {$setup < $margin_setup} {
+    repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin_hold
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+
+  # the wires of every net on a new, resized or moved cell go, and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+  puts "eco: [detailed_route_num_drvs] router violations left"
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  timing_summary "after ECO, extracted"
+  puts [format "eco: after, setup %.3f ns, hold %.3f ns" [worst_setup] [worst_hold]]
+} else {
+  puts "eco: no repair needed"
+}
+check_antennas -report_file $build/reports/eco_antenna.rpt
+
+save_stage 6_eco.odb
+write_def $build/final.def
