@@ -132,3 +132,14 @@ floorplan-bad:
 	@echo "$@: the check rejects a flipped bank, as it must"
 
 .DEFAULT_GOAL := $(tests_default_goal)
+
+# the stop-restart figures must fail on a report that lacks one (here the frames cut)
+.PHONY: stop-restart-bad
+stop-restart-bad:
+	@mkdir -p $(TESTS_WORK)
+	@status=0; python3 flow/stop_restart.py tests/cases/stop_restart_missing.json > $(TESTS_WORK)/stop_restart_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'missing from .*bench_frames_cut' $(TESTS_WORK)/stop_restart_bad.txt; then \
+	  echo "stop-restart-bad: a report without bench_frames_cut fails, as it must"; \
+	else \
+	  cat $(TESTS_WORK)/stop_restart_bad.txt; echo "stop-restart-bad: did not fail on the missing figure (status $$status)"; exit 1; \
+	fi
