@@ -26,7 +26,7 @@ export BUILD_DIR = $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
-.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco gds views signoff clean FORCE
+.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff clean FORCE
 .PHONY: ci-function ci-place ci-early ci-floorplan
 all: place congestion picture check
 
@@ -40,6 +40,7 @@ picture: $(PICTURE)
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/6_eco.odb
+report: $(BUILD)/reports/final_timing.txt
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/tfi_fast.lib
 
@@ -66,7 +67,9 @@ $(BUILD)/route_settings.txt: FORCE
 	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call inputs,route,$(BUILD)/4_cts.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
-$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,names,$(BUILD)/6_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/names.tcl))
+$(eval $(call inputs,report,$(BUILD)/final.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,gds,$(BUILD)/final.def))
 
 stage = $(OPENROAD) $(SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed, log in $(BUILD)/logs/$(1).log"; false; }
@@ -113,15 +116,26 @@ $(BUILD)/5_route.odb: $(BUILD)/route.md5
 
 # the last violations are repaired on the routed database, and its result is the final layout
 $(BUILD)/6_eco.odb: $(BUILD)/eco.md5
+	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_route.spef $(call stage,extract)
 	$(call stage,eco)
-	cp $@ $(BUILD)/final.odb
+
+# the final database and DEF, with no net named as a cell (names.tcl)
+$(BUILD)/final.odb: $(BUILD)/names.md5
+	$(call stage,names)
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# final timing in each mode at slow and fast, from the final layout's extraction
+$(BUILD)/reports/final_timing.txt: $(BUILD)/report.md5
+	EXTRACT_DB=final.odb EXTRACT_SPEF=final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/extract_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/extract_final.log; echo "extraction of the final layout failed"; false; }
 	for mode in func shift; do \
 	  sdc=$(SDC_FILE); test $$mode = func || sdc=$(SHIFT_SDC_FILE); \
 	  REPORT_MODE=$$mode REPORT_SDC=$$sdc $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/logs/report_$$mode.log 2>&1 || exit 1; \
 	done
-	grep -h '^timing' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log | tee $(BUILD)/reports/final_timing.txt
+	grep -h '^timing' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log | tee $@.tmp
+	test $$(grep -c '^timing' $@.tmp) -eq 8 || { echo "final timing: expected 8 lines"; false; }
+	mv $@.tmp $@
 
-$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/6_eco.odb
 
 # the .lyt names its LEFs from the DEF's folder, or the GDS loses its vias with only a warning
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -154,7 +168,7 @@ early: $(BUILD)/3_place.odb
 
 # the own scripts run even when sign-off fails, and any failure fails the target; the
 # stop-restart figures are the bench's, read from sign-off's report
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final_timing.txt
 	@failed=""; \
 	$(SIGNOFF) --out build/signoff/tfi || failed="$$failed sign-off"; \
 	$(MAKE) scan-sim xprop || failed="$$failed simulations"; \

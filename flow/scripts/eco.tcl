@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the routed wires' parasitics, extracted in a session of their own (extract.tcl)
+foreach corner $corners {
+  read_spef -corner $corner $build/5_route.spef
+}
 timing_summary "routed, extracted"
 
 # shift paths get hold repair too, so scan_en is left free while judging hold
@@ -82,9 +84,7 @@ if {$setup < $margin_setup || $hold < 0.0} {
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
   puts "eco: [detailed_route_num_drvs] router violations left"
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  timing_summary "after ECO, extracted"
-  puts [format "eco: after, setup %.3f ns, hold %.3f ns" [worst_setup] [worst_hold]]
+  # the report stage extracts the final layout and reads its timing
 } else {
   puts "eco: no repair needed"
 }

@@ -5,11 +5,9 @@ read_db $build/final.odb
 read_sdc $::env(REPORT_SDC)
 source $platform_dir/setRC.tcl
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# the clock report reads the extracted wires of the final layout
-if {$::env(REPORT_MODE) eq "func"} {
-  write_spef $build/final.spef
+# the final layout's parasitics, extracted in a session of their own (extract.tcl)
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
 }
 
 # worst slack of each corner, extracted
