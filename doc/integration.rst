@@ -15,23 +15,29 @@ Views
      - file (after ``make views``)
      - note
    * - layout
-     - build/views/tfi.gds
+     - build/tfi/views/tfi.gds
      - streamed from the final database, with fill cells
    * - abstract
-     - build/views/tfi.lef
+     - build/tfi/views/tfi.lef
      - pins on Metal2 to Metal4 at the edges, supply pins on TopMetal1
    * - timing
-     - build/views/tfi_slow.lib, build/views/tfi_fast.lib
+     - build/tfi/views/tfi_slow.lib, build/tfi/views/tfi_fast.lib
      - one corner a file, each written in its own session
    * - netlist
-     - build/views/tfi.v
+     - build/tfi/views/tfi.v
      - the final netlist, scan chains stitched
    * - parasitics
-     - build/views/tfi_slow.spef, build/views/tfi_fast.spef
+     - build/tfi/views/tfi_slow.spef, build/tfi/views/tfi_fast.spef
      - extracted from the final layout
    * - constraints
      - constraints/tfi_func.sdc, constraints/tfi_shift.sdc
      - the block's own constraints by mode
+
+The block is one flat level with no hardened partition inside it, so its own
+timing, taken from the flat layout in each mode and corner, is its flat
+timing; no lower level's timing view enters it. The timing views above are
+written one corner a session, since with several corners loaded the fast view
+would take the slow corner's clock-to-output and hide hold misses at the top.
 
 Placement and pins
 ------------------

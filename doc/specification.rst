@@ -224,6 +224,17 @@ one cycle late, so no one-cycle loop crosses the macro column.
 Requesters and bank priority: readout, then the pass engine's write, its
 read, and fill. A request that loses waits in its address register.
 
+The pass engine's parity words leave from flops: each lane's parity hold
+register is loaded when the lanes finish a codeword and shifts up one symbol
+on every granted pass write, so the symbol to write is always its upper byte
+(write j carries parity symbol 3 - j).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7f64080. A later change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 Clocks, resets and modes
 ------------------------
 

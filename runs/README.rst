@@ -47,5 +47,16 @@ included.
      - 1,626 router violations at iteration 5
      - 25,287 synthesized, 56.5% after the tree
 
+   * - r05 first routed run (run D)
+     - 7f64080 (RTL), c23ad53 (flow)
+     - GDS and the whole sign-off
+     - +0.320 (placed); -0.733 (global route, repaired); -1.683 (sign-off, extracted)
+     - -55.1 (sign-off, 169 endpoints)
+     - func met; shift -2.553 (slow)
+     - 0
+     - 808 router violations after the ECO
+     - 25,263 synthesized, 56.6% routed, 3.438
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
-r04_clock_tree_and_route.rst.
+r04_clock_tree_and_route.rst, r05_first_routed.rst; sign-off excerpt of run D:
+r05_signoff.txt.
