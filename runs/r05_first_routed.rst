@@ -265,13 +265,26 @@ the final netlist with every pin annotated; static drop 0.31% on VDD and
 1.50% on VSS, within 2.5%. gatesim passed on the final netlist, and the final
 netlist is equal to the RTL (equiv, rtl) with scan_en and test_mode at 0.
 
-The DRC step (the kit's main and extra rules, the extra ones since the design
-has over 10,000 cells) was still running when this record was written; its
-result and the whole run's verdict are not in this record. The four faults at
-the macros' edge were not examined in this session.
+DRC (the kit's main and extra rules, 1,916 s): 7,952 markers over 12 rules:
+M1.b 2,072, NW.d 1,593, pSD.c 1,058, M1.e 1,032, NW.b1 532, M2.b 107, M3.b 20,
+M4.b 20, M2.a 6, Cnt.c 2, M5.b 1, V4.a 1. The Metal1, n-well and p-implant
+markers stand along the banks' long edges (for instance x 767 to 1,150 um at
+y 404, 1,168, 1,508 and 1,709 um), where rows of cells abut a macro with no
+vertical halo (cut_rows -halo_width_y 0); the same edges carry LVS's four
+faults. The metal spacing markers above Metal1 are the router's residue. The
+whole run's verdict was SIGNOFF FAIL: 12 passed; failed gatesim, equiv, rtl,
+structure, crossings, macros, power, ir, corners and parasitics, each only on
+its stale pending row; open routing, antenna, drc, lvs, slack, clocks,
+electrical and record. Its figures: die 3,518,784 um2, core 3,438,203 um2,
+cells 745,312 um2, macros 1,200,819 um2, utilization 56.6%, power 40.43 mW
+(clock 16.40, sequential 15.72, macros 4.77, combinational 3.54, leakage
+0.014), drop 1.50% (18.0 mV), setup slack at slow -1.683 ns, hold in func
++0.067 / +0.063 / +0.021 ns at slow, typical and fast.
 
-What follows (for the next run): a larger or second south-band fence for the
-register block and its pins; the wire estimate calibrated against extraction
+What follows (for the next run): a vertical halo of cells at the banks' long
+edges (rows cut a row or more from each macro), which the DRC and LVS
+markers at the macros' edges call for; a larger or second south-band fence
+for the register block and its pins; the wire estimate calibrated against extraction
 and repair_design after the tree, which the electrical and clock-slew misses
 call for; in shift, the functional D pins across domains either timed away by
 an exception with a written proof or met by the tree; and the router's full

@@ -31,11 +31,12 @@ Run D is the first routed run (runs/r05): commits 7f64080 (RTL) to c23ad53
 | setup at slow, func | 8.695 ns, slack not negative | -1.683 ns, 169 endpoints (sign-off); -0.835 ns in the flow's own report | run D |
 | hold, recovery, removal | not negative at every corner | func hold met; recovery -0.521 ns at slow; shift hold -2.553 ns slow, -1.233 ns fast | run D, sign-off |
 | routing | no violation | 808 router violations after the ECO (5 passes) | run D |
-| sign-off in func and shift | SIGNOFF PASS | not signed off: see `signoff/pending` | run D |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF FAIL (stale pending rows, since removed); open: routing, antenna, drc (7,952 markers), lvs (41 shorts, 4 macro-edge faults), slack, clocks, electrical, record | run D, runs/r05_signoff.txt |
+| power | from the workload, 95% of pins annotated | 40.43 mW, every pin annotated | run D, sign-off power |
 | skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core 1.073 ns skew, 4.235 ns insertion (miss); clk_host 0.233, 1.797; clk_ch 0.055, 1.250; clk_reg 0.062, 0.782 | `make clock-report` on the extracted final layout, run D |
 | scan shift | every chain shifts | 8 chains, 748 to 749 flops, 2,279 shift cycles | `make scan-sim`, final netlist, run D |
 | four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run D |
-| static IR drop | 2.5% per rail | passes (sign-off's ir check) | run D |
+| static IR drop | 2.5% per rail | 1.50% (VSS, 18.0 mV); VDD 0.31% | run D, sign-off ir |
 
 ## Documents
 
@@ -73,11 +74,13 @@ report, a review or a failing test, named in their commit.
 ## Status
 
 Closed: the specification and interface, the reference model and the
-self-checking testbench (ten runs, all passing), coverage and mutants, the
-gate-level runs on the synthesized and final netlists, equivalence of the
-final netlist to the RTL, the crossings and structure checks, placement,
-macros, grid, power and static IR drop, constraints and exceptions, scan shift
-through all eight chains and the four-state reset run on the final netlist.
+self-checking testbench (ten runs, all passing), coverage and mutants,
+placement, grid, constraints and exceptions, and the project's scan shift
+through all eight chains and four-state reset run on the final netlist. In
+run D the gate-level runs on the final netlist, its equivalence to the RTL,
+crossings, structure, macros, parasitics, corners, power and static IR drop
+passed every item but their pending rows, which were stale and are now
+removed; no whole run has judged the current pending list.
 The flow runs end to end from the RTL to GDS and the whole sign-off (run D,
 runs/r05).
 
