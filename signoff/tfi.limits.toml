@@ -107,3 +107,9 @@ driver = "sg13g2_buf_4"
 [[goal]]
 figure = "bench_frame_channel_cycles"   # FIGURE frame_channel_cycles, workload run
 max = 4864
+
+# outline at RTL freeze: the frozen netlist at 52% starting utilization, die 1533.60 x 2294.46 um
+[[goal]]
+figure = "die_area_um2"
+min = 3518000
+max = 3519000

@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-# area from synthesis, with every flop already counted as its scan twin
+# area from synthesis, with every flop already counted as its scan twin, against the fixed core
 set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbp_1]
 set scan_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
 set macro_area 0.0
@@ -32,10 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.52
-set core_area [expr {($macro_area + $cell_area + $scan_extra) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / 1.5) / $site_width)}]
-set core_height [expr {$row_height * round(1.5 * $core_width / $row_height)}]
+# the outline is fixed at RTL freeze: the frozen netlist at 52% (doc/specification.rst, Floorplan)
+set core_width 1513.44
+set core_height 2271.78
 set planned [expr {($macro_area + $cell_area + $scan_extra) / ($core_width * $core_height)}]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan %.0f um2, core %.2f x %.2f um, utilization %.3f" \
   $macro_area $cell_area $scan_extra $core_width $core_height $planned]
