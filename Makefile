@@ -6,8 +6,9 @@ PICTURE ?= runs/tfi_placed.png
 CONGESTION_PICTURE ?= runs/tfi_congestion.png
 CI_OUT ?= build/ci
 THREADS ?= 4
-# detailed-routing passes; the router's own default is 64 (runs/r05)
-ROUTE_ITERATIONS ?= 5
+# detailed-routing passes; the router's own default is 64 (runs/r05). The first five take most of
+# the time, and the later ones work only where markers are left (runs/r07)
+ROUTE_ITERATIONS ?= 10
 export ROUTE_ITERATIONS
 JOBS ?= 8
 # extra flags for the whole sign-off run of `make signoff`, such as --record (runs/signoff.csv)
@@ -28,7 +29,7 @@ export BUILD_DIR = $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
-.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff clean FORCE
+.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff calibrate clean FORCE
 .PHONY: ci-function ci-place ci-early ci-floorplan
 all: place congestion picture check
 
@@ -56,22 +57,22 @@ endef
 
 # synthesis follows the RTL and the flow's settings, not the rest of design.json
 $(eval $(call inputs,synth,$(SOURCES) flow/config.mk))
-$(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/bands.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
-$(eval $(call inputs,grid,$(BUILD)/2_floorplan.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/grid.tcl $(SDC_FILE)))
-$(eval $(call inputs,place,$(BUILD)/2_grid.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/bands.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
-$(eval $(call inputs,place_checks,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/check_place.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
-$(eval $(call inputs,congestion,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/congestion.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,floorplan,$(BUILD)/synth.v $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/bands.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
+$(eval $(call inputs,grid,$(BUILD)/2_floorplan.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/grid.tcl $(SDC_FILE)))
+$(eval $(call inputs,place,$(BUILD)/2_grid.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/bands.tcl $(SCRIPTS)/summary.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE)))
+$(eval $(call inputs,place_checks,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/check_place.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,congestion,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/congestion.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
 $(eval $(call inputs,picture,$(BUILD)/3_place.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)/shrink_image.py))
-$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
 # a setting that a stage reads from the environment joins its inputs as a file
 $(BUILD)/route_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call inputs,route,$(BUILD)/4_cts.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
-$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
-$(eval $(call inputs,names,$(BUILD)/6_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/names.tcl))
-$(eval $(call inputs,report,$(BUILD)/final.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,route,$(BUILD)/4_cts.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,names,$(BUILD)/6_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/names.tcl))
+$(eval $(call inputs,report,$(BUILD)/final.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,gds,$(BUILD)/final.def))
 
 stage = $(OPENROAD) $(SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed, log in $(BUILD)/logs/$(1).log"; false; }
@@ -130,11 +131,13 @@ $(BUILD)/final.def: $(BUILD)/final.odb
 $(BUILD)/reports/final_timing.txt: $(BUILD)/report.md5
 	EXTRACT_DB=final.odb EXTRACT_SPEF=final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/extract_final.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/extract_final.log; echo "extraction of the final layout failed"; false; }
-	for mode in func shift; do \
+	for mode in func shift; do for corner in slow fast; do \
 	  sdc=$(SDC_FILE); test $$mode = func || sdc=$(SHIFT_SDC_FILE); \
-	  REPORT_MODE=$$mode REPORT_SDC=$$sdc $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/logs/report_$$mode.log 2>&1 || exit 1; \
-	done
-	grep -h '^timing' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log | tee $@.tmp
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$$sdc $(OPENROAD) $(SCRIPTS)/report.tcl \
+	    > $(BUILD)/logs/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD)/logs/report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	grep -h '^timing' $(BUILD)/logs/report_func_slow.log $(BUILD)/logs/report_func_fast.log \
+	  $(BUILD)/logs/report_shift_slow.log $(BUILD)/logs/report_shift_fast.log | tee $@.tmp
 	test $$(grep -c '^timing' $@.tmp) -eq 8 || { echo "final timing: expected 8 lines"; false; }
 	mv $@.tmp $@
 
@@ -161,6 +164,17 @@ $(BUILD)/views/tfi_fast.lib: $(BUILD)/final.gds
 	    || { tail -20 $(BUILD)/logs/views_$$corner.log; echo "views failed at $$corner"; exit 1; }; \
 	done
 	cp $(BUILD)/final.gds $(@D)/tfi.gds
+
+# wire estimates scaled to a routed layout's extraction: regenerates flow/scripts/wire_rc.tcl
+# from CALIBRATE_BUILD (a finished build folder), and is run by hand, never by a stage
+CALIBRATE_BUILD ?= $(BUILD)
+calibrate:
+	@test -f $(CALIBRATE_BUILD)/final.odb -a -f $(CALIBRATE_BUILD)/final_slow.spef || { echo "$@: no final.odb and final_slow.spef in $(CALIBRATE_BUILD)"; exit 1; }
+	mkdir -p $(BUILD)/calibrate
+	BUILD_DIR=$(abspath $(CALIBRATE_BUILD)) CALIBRATE_DB=final.odb CALIBRATE_DIR=$(abspath $(BUILD))/calibrate \
+	  $(OPENROAD) $(SCRIPTS)/calibrate.tcl > $(BUILD)/logs/calibrate.log 2>&1 || { tail -20 $(BUILD)/logs/calibrate.log; false; }
+	python3 flow/calibrate.py $(CALIBRATE_BUILD)/final_slow.spef $(BUILD)/calibrate/placement.spef \
+	  $(BUILD)/calibrate/groute.spef $(BUILD)/calibrate/clock_nets.txt $(SCRIPTS)/wire_rc.tcl
 
 check: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/placed.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl

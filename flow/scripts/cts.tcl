@@ -14,8 +14,49 @@ foreach group [$block getGroups] {
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
 
+# the tree is built and balanced on the stock wire figures, which gave run F's insertion within
+# 3 ps of its extraction (2.945 and 2.942 ns); the placement estimate gives clock nets the signal
+# figures, and the scaled ones read 0.33 ns more on the same tree (runs/r07)
+source $platform_dir/setRC.tcl
+
 # clk_core's trunk stays off the banks (trunk.tcl); the tree builder then builds a tree for each
 # of its taps, each of the other domains and each clock gate's output, and buffers no net above them
+# clk_core enters at mid-height on the west edge and its mux stands in the centre channel, about
+# 825 um east: the port's own driver reached the mux output 0.45 ns late over that wire (runs/r06),
+# so a buf_16 beside the pin drives it
+set port_net [get_nets [[[$block findBTerm clk_core] getNet] getName]]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $port_net \
+  -load_pins [get_pins -of_objects $port_net -filter "direction == input"] \
+  -location [list [expr {[$port_box xMax] / double($dbu) + 15.0}] [expr {[$port_box yMin] / double($dbu)}]] \
+  -buffer_name clk_core_port -net_name clk_core_port_net]
+[sta::sta_to_db_inst $port_buffer] setSourceType NETLIST
+
+# a clock gate stands where its enable logic pulled it: bank 1's data gate sat in the channel
+# above bank 1, 440 um from its registers below it, and its tree crossed the bank (runs/r07), so
+# each gate moves to the centre of what it clocks before the trunk is built
+set gates_moved 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach load [[$gclk getNet] getITerms] {
+    if {[$load getInst] eq $inst} continue
+    set box [[$load getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+  incr gates_moved
+}
+puts "clock gates: $gates_moved moved to the centre of their registers"
+detailed_placement
+
 source [file dirname [info script]]/trunk.tcl
 proc mux_output_net {domain} {
   set mux [lindex [get_cells u_clock_mux_${domain}*] 0]
@@ -84,7 +125,9 @@ estimate_parasitics -placement
 
 # each tap's tree and each clock gate's tree ends at its own depth; so the trunk is balanced at the
 # taps and gates first: a tap or gate whose sinks all end ahead of the latest sink gets a chain of
-# buffers at the tap's output or the gate's clock pin, about one for each 0.09 ns that it leads by
+# buffers at the tap's output or the gate's clock pin, about one for each 0.09 ns that it leads by.
+# A chain legalized apart is slower than that, and the first round's chains overshot the mark by up
+# to 0.17 ns (runs/r06), so the first round counts 0.12 ns a buffer and the later ones top up.
 proc tap_of {pin} {
   set driver ""
   for {set depth 0} {$depth < 30} {incr depth} {
@@ -122,11 +165,12 @@ proc tap_latest {} {
 }
 # the clock gates' sinks end latest and set the mark, which stays where the tree left it
 set reference [tcl::mathfunc::max {*}[lmap entry [sink_arrivals clk_core] {lindex $entry 0}]]
-foreach round {1 2} {
+set pad_step [dict create 1 0.12 2 0.09 3 0.09]
+foreach round {1 2 3} {
   set taps [tap_latest]
   set padded 0
   dict for {tap arrival} $taps {
-    set count [expr {min(12, int(($reference - $arrival) / 0.09))}]
+    set count [expr {min(12, int(($reference - $arrival) / [dict get $pad_step $round]))}]
     if {$count < 1} continue
     set location [[sta::sta_to_db_inst [get_cells $tap]] getLocation]
     set dbu [$block getDbUnitsPerMicron]
@@ -183,17 +227,57 @@ set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 0}]]
 set now_latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 0}]]
 puts [format "clock balance: clk_core sinks %.3f to %.3f ns after balancing" $earliest $now_latest]
 
+# a gated tree's cluster can take a flop far from the rest (bank 6's write register, 490 um from
+# its neighbours, read 323 ps at typical against 150, runs/r06); clock pins over 0.22 ns at slow
+# (about 110 ps at typical) get a buffer beside them, one for each group within 60 um
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.22} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set slew_buffers 0
+dict for {name pins} $slow_sinks {
+  while {[llength $pins]} {
+    set first [lindex $pins 0]
+    lassign [load_centre [list $first]] fx fy
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      lassign [load_centre [list $pin]] px py
+      if {abs($px - $fx) + abs($py - $fy) < 60.0} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location [load_centre $group] \
+      -buffer_name clock_slew -net_name clock_slew
+    incr slew_buffers
+    set pins $rest
+  }
+}
+puts "clock slew: $slew_buffers buffers for [dict size $slow_sinks] clock nets with sinks over 0.22 ns"
+if {$slew_buffers} {
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_clock_skew
 timing_summary "clock tree"
 
-repair_timing -setup -setup_margin 0.05
-
-# scan_en is left free so that the shift paths between neighbours get hold repair too
+# slew and capacitance on the scaled wire estimate, with margins for what routing adds
+scaled_wire_rc
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+spread_dense_bins 0.85
+estimate_parasitics -placement
+electrical_summary "clock tree, repair_design"
 
+repair_timing -setup -setup_margin 0.05
+repair_hold 0.05
 detailed_placement
 
 # hold buffers and their legalization cost setup on long chains, so setup is repaired once more

@@ -10,18 +10,20 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# the routed wires' parasitics, extracted in a session of their own (extract.tcl)
+# the routed wires' parasitics, extracted in a session of their own at each corner's RC (extract.tcl)
 foreach corner $corners {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/5_route_$corner.spef
 }
 timing_summary "routed, extracted"
 
 # shift paths get hold repair too, so scan_en is left free while judging hold
 # (sta::worst_slack_cmd gives seconds)
 proc worst_hold {} {
+  set_input_delay {*}[at_mean_arrival clk_host] -min 0.0 [get_ports -filter "direction == input" host_*]
   unset_case_analysis [get_ports scan_en]
   set worst [expr {[sta::worst_slack_cmd min] * 1e9}]
   set_case_analysis 0 [get_ports scan_en]
+  read_sdc $::env(SDC_FILE)
   return $worst
 }
 proc worst_setup {} {
@@ -56,9 +58,49 @@ if {$setup < $margin_setup || $hold < 0.0} {
   if {[worst_setup] < $margin_setup} {
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
   }
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin_hold
-  set_case_analysis 0 [get_ports scan_en]
+  repair_hold $margin_hold
+  detailed_placement
+
+  # the router's antenna round after an ECO refused the ECO's guides (DRT-0352, r06), and the
+  # rerouted nets then broke the ratio on 17 nets, so each touched net over 150 um gets a diode
+  # beside every gate it reaches before it is routed again
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set long_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        set box [[$pin getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {$span > 150.0} {
+        dict set long_nets [$net getName] $net
+      }
+    }
+  }
+  set diodes 0
+  dict for {name net} $long_nets {
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
+      if {[[$pin getInst] getMaster] eq $diode_master} continue
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+      lassign [[$pin getInst] getLocation] x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+  puts "eco: $diodes diodes on [dict size $long_nets] touched nets over 150 um"
+  global_connect
   detailed_placement
 
   # the wires of every net on a new, resized or moved cell go, and are routed again

@@ -8,4 +8,20 @@ read_db $build/$::env(EXTRACT_DB)
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$::env(EXTRACT_SPEF)
+set spef $build/$::env(EXTRACT_SPEF)
+write_spef $spef
+
+# the kit's rules are nominal; the slow corner is timed with maximum RC and the fast one with
+# minimum RC, each capacitance times 1.12 and 0.88, as the sign-off's corners are (runs/r07)
+set file [open $spef]
+set text [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+    error "extract: no *C_UNIT 1 PF in $spef"
+  }
+  set file [open [file rootname $spef]_$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+}
+puts "extract: $spef, with slow and fast copies"

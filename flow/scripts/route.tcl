@@ -25,15 +25,19 @@ timing_summary "global route"
 
 # long nets lose setup to detours, so repair once more on the routed estimate
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+spread_dense_bins 0.85
+repair_timing -setup -setup_margin 0.05
+repair_hold 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 timing_summary "global route repaired"
+electrical_summary "global route repaired"
 
 # antenna diodes, then fill cells without decap
 # a margin of 30%: with 10, 83 nets were still over the ratio after routing (runs/r05)
@@ -56,7 +60,7 @@ set route_violations [detailed_route_num_drvs]
 puts "route: $route_violations violations left after $::env(ROUTE_ITERATIONS) passes"
 if {[check_antennas]} {
   remove_fillers
-  repair_antennas sg13g2_antennanp
+  repair_antennas sg13g2_antennanp -ratio_margin 30
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_options

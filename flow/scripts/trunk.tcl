@@ -5,7 +5,8 @@
 # centre channel along that channel to the free strips beside the column, up and down each strip
 # in a balanced tree (strip end, branch, leaf) to the four pair channels' heights, and from there to taps, one for each
 # group of sinks that the banks do not divide (a band zone, or one half of a channel); the clock
-# gates hang on the branches above the leaves, since a gate and its own tree follow them. Every tap
+# gates hang on the branches above the leaves, or on gate branches beside them, since a gate and
+# its own tree follow them. Every tap
 # is the same number of stages from the root; the tree builder then builds one tree per tap.
 # Returns the tap nets.
 
@@ -181,16 +182,40 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
           lappend loads [trunk_input [dict get $leaves [list $zone $side]]]
         }
       }
-      # the clock gates hang on the branches themselves, two stages above the flops' taps, since
-      # a gate and its own tree come after them
+      # the clock gates stand two stages above the flops' taps, since a gate and its own tree come
+      # after them. A branch took them all and drove 21 pins against the kit's fanout limit of 8
+      # (runs/r06), so beyond four they hang in groups of eight on gate branches beside it.
       set half [expr {[lindex $pair 0] / 2}]
+      set gates {}
       if {[dict exists $::trunk_gate_pins [list $half $side]]} {
-        lappend loads {*}[dict get $::trunk_gate_pins [list $half $side]]
+        set gates [dict get $::trunk_gate_pins [list $half $side]]
       }
-      if {![llength $loads]} continue
       set y [expr {([lindex $levels [lindex $pair 0]] + [lindex $levels [lindex $pair 1]]) / 2.0}]
+      if {[llength $gates] > 4} {
+        set placed {}
+        foreach pin $gates {
+          lappend placed [list {*}[trunk_location [[sta::sta_to_db_pin $pin] getInst]] $pin]
+        }
+        set placed [lsort -real -index 1 $placed]
+        set parts [expr {int(ceil([llength $placed] / 8.0))}]
+        set size [expr {int(ceil([llength $placed] / double($parts)))}]
+        for {set start 0} {$start < [llength $placed]} {incr start $size} {
+          set part [lrange $placed $start [expr {$start + $size - 1}]]
+          set gx [expr {([tcl::mathop::+ {*}[lmap member $part {lindex $member 0}]] / [llength $part] + $x) / 2.0}]
+          set gy [expr {([tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / [llength $part] + $y) / 2.0}]
+          set gate_branch [trunk_insert $root_net [lmap member $part {lindex $member 2}] $gx $gy clk_core_trunk_gates]
+          lappend branch_inputs [trunk_input $gate_branch]
+          puts [format "trunk: gate branch %s %d gates at %7.1f %7.1f" $side [llength $part] $gx $gy]
+        }
+        set gates {}
+      }
+      lappend loads {*}$gates
+      if {![llength $loads]} continue
       set branch [trunk_insert $root_net $loads $x $y clk_core_trunk_branch]
       lappend branch_inputs [trunk_input $branch]
+    }
+    if {[llength $branch_inputs] > 8} {
+      error "trunk: the $side strip end would drive [llength $branch_inputs] branches"
     }
     if {[llength $branch_inputs]} {
       set strip_end [trunk_insert $root_net $branch_inputs $x $centre_y clk_core_trunk_strip]
