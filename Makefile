@@ -189,6 +189,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_timing.txt
 	$(SIGNOFF) --out build/signoff/tfi $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) scan-sim xprop || failed="$$failed simulations"; \
 	$(MAKE) shift-sce || failed="$$failed shift-sce"; \
+	$(MAKE) late-sync LATE_SYNC_SIGNOFF=build/signoff/tfi || failed="$$failed late-sync"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	python3 flow/stop_restart.py build/signoff/tfi/report.json | tee $(BUILD)/reports/stop_restart.txt || failed="$$failed stop-restart"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

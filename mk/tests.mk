@@ -105,7 +105,7 @@ xprop-bad: xprop-netlists $(TESTS_MODELS)
 # skew, insertion delay and utilization by domain, macro clock pins included
 CLOCK_DATABASE ?= $(or $(TESTS_FINAL_DATABASE),$(TESTS_FLOW)/4_cts.odb)
 CLOCK_SDC ?= constraints/tfi_func.sdc
-CLOCK_SPEF ?= $(wildcard $(TESTS_FLOW)/final.spef)
+CLOCK_SPEF ?= $(wildcard $(TESTS_FLOW)/final_slow.spef)
 
 .PHONY: clock-report
 clock-report:
@@ -170,4 +170,24 @@ shift-sce-bad:
 	  echo "shift-sce-bad: the check fails with scan_en low, as it must"; \
 	else \
 	  echo "shift-sce-bad: the check did not fail with scan_en low (status $$status)"; tail -5 $(TESTS_WORK)/sce_check_bad.txt; exit 1; \
+	fi
+
+# synchronizers that resolve a cycle late: every bench run with the simulation model of
+# tests/bench/tfi_sync_late.sv in place of tfi_sync, on the bench models of a sign-off run
+LATE_SYNC_SIGNOFF ?= $(CI_OUT)/function
+LATE_SYNC_SEEDS ?= 1 2 3
+
+.PHONY: late-sync late-sync-bad
+late-sync:
+	SYNC_SEEDS="$(LATE_SYNC_SEEDS)" bash tests/bench/late_sync.sh $(LATE_SYNC_SIGNOFF) $(TESTS_WORK)/late_sync
+
+# the mutant that sign-off's zero-delay runs leave alive (u_regs.request_history[2] stuck at 0)
+# must fail once a synchronizer resolves late
+late-sync-bad:
+	@status=0; SYNC_SEEDS=1 bash tests/bench/late_sync.sh $(LATE_SYNC_SIGNOFF) $(TESTS_WORK)/late_sync_bad \
+	  tests/cases/request_history_stuck.sed > $(TESTS_WORK)/late_sync_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'reset_reg seed 1: FAIL' $(TESTS_WORK)/late_sync_bad.txt; then \
+	  echo "late-sync-bad: the stuck request_history[2] fails reset_reg, as it must"; \
+	else \
+	  cat $(TESTS_WORK)/late_sync_bad.txt; echo "late-sync-bad: the mutant was not caught (status $$status)"; exit 1; \
 	fi

@@ -59,7 +59,13 @@ simulation can show:
        whenever any other clock does
    * - u_regs.request_history[2] stuck at 0
      - the third cycle of the window covers a synchronizer that resolves a
-       cycle late, which simulation never does
+       cycle late, which sign-off's zero-delay runs never do. With the
+       simulation model tests/bench/tfi_sync_late.sv in place of tfi_sync,
+       which resolves each synchronizer a random extra cycle late, the
+       reset_reg run fails on this mutant (``make late-sync-bad``), while
+       every bench run passes on the design (``make late-sync``). Sign-off
+       simulates its mutants on Yosys's reading of the RTL, where no
+       simulation-only model can act, so it still counts the survivor
    * - bank 6 A_MEN stuck at 1
      - the macro then reads while idle, and no output uses those reads
    * - u_reset_sync_host.stage2 never reset

@@ -174,6 +174,7 @@ module tfi_tb;
     int mismatches;
     int reports;
     bit report_cut;
+    realtime report_time;
 
     function new(int index, symbol_t tag, longint unsigned seed);
       this.index = index;
@@ -193,6 +194,7 @@ module tfi_tb;
       mismatches = 0;
       reports = 0;
       report_cut = 1'b0;
+      report_time = 0.0;
     endfunction
   endclass
 
@@ -363,6 +365,7 @@ module tfi_tb;
       return;
     end
     f.report_cut = cut;
+    f.report_time = $realtime;
     if (cut) begin
       cut_reports++;
       if (f.fate == FATE_GOOD)
@@ -653,6 +656,37 @@ module tfi_tb;
   int restarts [4] = '{default: 0};
   realtime core_release_time = -1.0;
 
+  // clock stops and the resets that met them
+  typedef struct {
+    domain_t domain;
+    realtime start;
+    realtime finish;
+    bit running;
+    bit domain_reset;
+    bit other_reset;
+  } clock_stop_t;
+
+  clock_stop_t clock_stops [$];
+
+  function automatic bit reset_low(domain_t domain);
+    case (domain)
+      DOMAIN_CORE: return !rst_core_n;
+      DOMAIN_HOST: return !rst_host_n;
+      DOMAIN_CH: return !rst_ch_n;
+      default: return !rst_reg_n;
+    endcase
+  endfunction
+
+  function automatic void mark_stops(domain_t domain);
+    foreach (clock_stops[i])
+      if (!clock_stops[i].running) begin
+        if (clock_stops[i].domain == domain)
+          clock_stops[i].domain_reset = 1'b1;
+        else
+          clock_stops[i].other_reset = 1'b1;
+      end
+  endfunction
+
   // a head that has begun a frame not yet identified makes the next frame's fate open as well
   function automatic void apply_reset_fate(domain_t domain);
     bit on_heads = 1'b0;
@@ -696,6 +730,7 @@ module tfi_tb;
   task automatic reset_assert(domain_t domain);
     apply_reset_fate(domain);
     resets[domain]++;
+    mark_stops(domain);
     case (domain)
       DOMAIN_CORE: begin
         rst_core_n = 1'b0;
@@ -724,6 +759,7 @@ module tfi_tb;
   endtask
 
   function automatic void reset_release(domain_t domain);
+    mark_stops(domain);
     case (domain)
       DOMAIN_CORE: begin
         rst_core_n = 1'b1;
@@ -743,7 +779,18 @@ module tfi_tb;
   endtask
 
   function automatic void stop_clock(domain_t domain);
+    clock_stop_t record;
     stops[domain]++;
+    record.domain = domain;
+    record.start = $realtime;
+    record.finish = -1.0;
+    record.running = 1'b0;
+    record.domain_reset = reset_low(domain);
+    record.other_reset = 1'b0;
+    for (int d = DOMAIN_CORE; d <= DOMAIN_REG; d++)
+      if (d != domain && reset_low(domain_t'(d)))
+        record.other_reset = 1'b1;
+    clock_stops.push_back(record);
     case (domain)
       DOMAIN_HOST: host_running = 1'b0;
       DOMAIN_CH: ch_running = 1'b0;
@@ -754,6 +801,11 @@ module tfi_tb;
 
   function automatic void start_clock(domain_t domain);
     restarts[domain]++;
+    foreach (clock_stops[i])
+      if (clock_stops[i].domain == domain && !clock_stops[i].running) begin
+        clock_stops[i].running = 1'b1;
+        clock_stops[i].finish = $realtime;
+      end
     case (domain)
       DOMAIN_HOST: host_running = 1'b1;
       DOMAIN_CH: ch_running = 1'b1;
@@ -1520,15 +1572,120 @@ module tfi_tb;
     end
   endtask
 
+  task automatic run_events(domain_t domains [$], event_kind_t kinds [$], realtime low, realtime high);
+    foreach (domains[i]) begin
+      clock_event(domains[i], kinds[i]);
+      wait_ns(random_ns(low, high));
+    end
+  endtask
+
+  localparam int STOP_NO_RESET = 0;
+  localparam int STOP_DOMAIN_RESET = 1;
+  localparam int STOP_OTHER_RESET = 2;
+
+  function automatic int stop_class(clock_stop_t record);
+    if (record.domain_reset)
+      return STOP_DOMAIN_RESET;
+    if (record.other_reset)
+      return STOP_OTHER_RESET;
+    return STOP_NO_RESET;
+  endfunction
+
+  function automatic string clock_name(int domain);
+    case (domain)
+      DOMAIN_HOST: return "clk_host";
+      DOMAIN_CH: return "clk_ch";
+      DOMAIN_REG: return "clk_reg";
+      default: return "clk_core";
+    endcase
+  endfunction
+
+  // a frame crosses a stop that overlaps its time from first word taken to report
+  function automatic void report_stops();
+    string class_names [3] = '{"without reset", "with the domain's reset", "with another domain's reset"};
+    int by_class [4][3];
+    int good_across [4];
+    foreach (by_class[d, c])
+      by_class[d][c] = 0;
+    foreach (good_across[d])
+      good_across[d] = 0;
+
+    // stops
+    foreach (clock_stops[i]) begin
+      clock_stop_t record = clock_stops[i];
+      by_class[record.domain][stop_class(record)]++;
+      $display("%s stop from %0.3f to %0.3f us, %s", clock_name(record.domain), record.start / 1000.0,
+               record.finish / 1000.0, class_names[stop_class(record)]);
+    end
+    for (int d = DOMAIN_HOST; d <= DOMAIN_REG; d++) begin
+      $display("FIGURE %s_stops_no_reset %0d", clock_name(d), by_class[d][STOP_NO_RESET]);
+      $display("FIGURE %s_stops_domain_reset %0d", clock_name(d), by_class[d][STOP_DOMAIN_RESET]);
+      $display("FIGURE %s_stops_other_reset %0d", clock_name(d), by_class[d][STOP_OTHER_RESET]);
+    end
+
+    // frames
+    $display("frames and the stops they crossed, without reset/with the domain's reset/with another domain's reset");
+    foreach (frames[i]) begin
+      frame_record f = frames[i];
+      int crossed [4][3];
+      realtime span_end;
+      string line;
+      string outcome;
+      if (!f.first_taken) begin
+        $display("frame %0d tag %0d not accepted", f.index, f.model.tag);
+        continue;
+      end
+      foreach (crossed[d, c])
+        crossed[d][c] = 0;
+      span_end = f.reports > 0 ? f.report_time : $realtime;
+      foreach (clock_stops[j]) begin
+        clock_stop_t record = clock_stops[j];
+        realtime stop_end = record.running ? record.finish : $realtime;
+        if (record.start < span_end && stop_end > f.first_time)
+          crossed[record.domain][stop_class(record)]++;
+      end
+      outcome = f.reports == 0 ? "unreported" : f.report_cut ? "cut" : "good";
+      line = $sformatf("frame %0d tag %0d", f.index, f.model.tag);
+      for (int d = DOMAIN_HOST; d <= DOMAIN_REG; d++) begin
+        line = {line, $sformatf(" %s %0d/%0d/%0d", clock_name(d), crossed[d][0], crossed[d][1], crossed[d][2])};
+        if (outcome == "good" && crossed[d][STOP_NO_RESET] > 0)
+          good_across[d]++;
+      end
+      $display("%s %s", line, outcome);
+    end
+    for (int d = DOMAIN_HOST; d <= DOMAIN_REG; d++)
+      $display("FIGURE frames_good_across_%s_stop %0d", clock_name(d), good_across[d]);
+
+    // each clock needs as many stops with its own reset as without, and a good frame across one without
+    for (int d = DOMAIN_HOST; d <= DOMAIN_REG; d++) begin
+      if (by_class[d][STOP_DOMAIN_RESET] < 2 || by_class[d][STOP_NO_RESET] > by_class[d][STOP_DOMAIN_RESET])
+        fail($sformatf("%s: %0d stops without reset and %0d with the domain's reset", clock_name(d),
+                       by_class[d][STOP_NO_RESET], by_class[d][STOP_DOMAIN_RESET]));
+      if (good_across[d] == 0)
+        fail($sformatf("no frame reported good across a %s stop without reset", clock_name(d)));
+    end
+  endfunction
+
   task automatic run_stop_restart();
-    domain_t order_domain [$];
-    event_kind_t order_kind [$];
+    domain_t early_domain [$];
+    event_kind_t early_kind [$];
     domain_t late_domain [$];
     event_kind_t late_kind [$];
+    string schedule;
+    frame_record crossing;
     int cycles;
     host_gap_percent = 10;
 
-    // four stops a clock, two with the domain reset, and the resets that cut frames in the second half
+    // +stop_schedule=idle runs the early stops before any frame is sent, and
+    // +stop_schedule=no_resets stops every clock without reset. Both must fail the run.
+    if (!$value$plusargs("stop_schedule=%s", schedule))
+      schedule = "frames";
+    if (!(schedule inside {"frames", "idle", "no_resets"})) begin
+      fail($sformatf("unknown stop schedule %s", schedule));
+      return;
+    end
+
+    // four stops a clock, two with the domain reset; the host and channel resets come late
     for (int d = DOMAIN_HOST; d <= DOMAIN_REG; d++)
       for (int k = 0; k < 4; k++) begin
         event_kind_t kind;
@@ -1538,23 +1695,21 @@ module tfi_tb;
           kind = $urandom_range(1) ? EVENT_STOP_RESET_INSIDE : EVENT_RESET_THEN_STOP;
         else
           kind = $urandom_range(1) ? EVENT_STOP_RESET_ACROSS : EVENT_STOP_RESET_INSIDE;
+        if (schedule == "no_resets")
+          kind = EVENT_STOP;
         if (kind == EVENT_STOP || d == DOMAIN_REG) begin
-          int place = $urandom_range(order_domain.size());
-          order_domain.insert(place, domain_t'(d));
-          order_kind.insert(place, kind);
+          int place = $urandom_range(early_domain.size());
+          early_domain.insert(place, domain_t'(d));
+          early_kind.insert(place, kind);
         end else begin
-          late_domain.push_back(domain_t'(d));
-          late_kind.push_back(kind);
+          int place = $urandom_range(late_domain.size());
+          late_domain.insert(place, domain_t'(d));
+          late_kind.insert(place, kind);
         end
       end
-    while (late_domain.size() > 0) begin
-      int pick = $urandom_range(late_domain.size() - 1);
-      order_domain.push_back(late_domain[pick]);
-      order_kind.push_back(late_kind[pick]);
-      late_domain.delete(pick);
-      late_kind.delete(pick);
-    end
 
+    if (schedule == "idle")
+      run_events(early_domain, early_kind, 1000.0, 2000.0);
     for (int i = 0; i < 6; i++)
       send_frame(new_frame());
     register_traffic = 1'b1;
@@ -1562,11 +1717,13 @@ module tfi_tb;
       register_loop();
     join_none
 
-    wait_ns(15000.0);
-    foreach (order_domain[i]) begin
-      clock_event(order_domain[i], order_kind[i]);
-      wait_ns(random_ns(20000.0, 25000.0));
-    end
+    // the early stops fall inside the second frame's span, and the resets wait for its report
+    crossing = frames[1];
+    wait_first_taken(crossing, 1, 40000.0, "second frame");
+    if (schedule != "idle")
+      run_events(early_domain, early_kind, 15000.0, 20000.0);
+    wait_reported(crossing, 250000.0, "second frame");
+    run_events(late_domain, late_kind, 20000.0, 25000.0);
 
     // core reset while clk_ch is stopped, which also ends the run
     host_flush = 1'b1;
@@ -1598,6 +1755,7 @@ module tfi_tb;
     $display("FIGURE rst_core_resets %0d", resets[DOMAIN_CORE]);
     $display("FIGURE frames_good %0d", good_reports);
     $display("FIGURE frames_cut %0d", cut_reports);
+    report_stops();
     if (cycles >= 50000)
       fail($sformatf("stop and restart run took %0d clk_core cycles", cycles));
     for (int d = DOMAIN_HOST; d <= DOMAIN_REG; d++) begin
