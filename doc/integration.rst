@@ -1,89 +1,661 @@
 Integration notes
 =================
 
-Monaghan-TFI is delivered as one hard block, ``tfi``, for the chip's top level.
-This note gives what the chip integrator needs beyond the port list in
-:doc:`interface`.
+Monaghan-TFI is delivered to the chip as one hard block, ``tfi``. It is flat,
+with no hardened partition inside it, and it carries its own clock trees, its
+own supply grid up to TopMetal1 and its own scan chains. The ports, protocols
+and registers are given in :doc:`interface`, and the floorplan inside the
+block in :doc:`specification`, section "Floorplan". Figures come from the
+final layout of run F (runs/r06) unless a table names another source.
+
+Outline
+-------
+
+Coordinates are in the block's own frame, with the origin at the lower left
+corner of the die. The outline is fixed (:doc:`specification`, section "Sizes
+and margins").
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die, the block's boundary
+     - 1533.60 x 2294.46 um (3.519 mm2)
+   * - core
+     - 1513.44 x 2271.78 um (3.438 mm2)
+   * - core offset in the die
+     - 10.08 um in x, 11.34 um in y, the same on both sides
+   * - rows
+     - 601 rows of 3.78 um, on the 0.48 um CoreSite
+
+Pins
+----
+
+The block has 235 signal pins on its west, east and south edges and 40
+supply pins on TopMetal1. No pin lies on the north edge. A signal pin on
+Metal3 is 0.20 um wide and reaches 0.72 um into the die (clk_core 0.80 um),
+and a signal pin on Metal2 is 0.20 um wide and 0.72 um deep. Positions are pin
+centres measured along the edge, y on the west and east edges and x on the
+south edge. The LEF abstract holds the exact shape of every pin.
+
+.. list-table:: Pins by edge, run F
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+   * - west
+     - Metal3
+     - 88
+     - y 140.28 to 1641.78
+   * - east
+     - Metal3
+     - 49
+     - y 142.38 to 1194.48
+   * - south
+     - Metal2
+     - 98
+     - x 20.64 to 351.84
+   * - north
+     -
+     - 0
+     -
+   * - over the core
+     - TopMetal1
+     - 40 (20 VDD, 20 VSS)
+     - x 22.58 to 1498.98
+   * - total
+     -
+     - 275
+     -
+
+.. list-table:: Pin groups, run F
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - span (um)
+   * - clk_host
+     - 1
+     - west
+     - Metal3
+     - y 140.28
+   * - host_last, host_first, host_valid, host_ready
+     - 4
+     - west
+     - Metal3
+     - y 488.88 to 522.48
+   * - host_data[63:0]
+     - 64
+     - west
+     - Metal3
+     - y 453.18 to 1641.78
+   * - host_tag[7:0]
+     - 8
+     - west
+     - Metal3
+     - y 629.58 to 766.08
+   * - host_done, host_done_cut, host_done_tag[7:0]
+     - 10
+     - west
+     - Metal3
+     - y 627.48 to 728.28
+   * - clk_core
+     - 1
+     - west
+     - Metal3
+     - y 1147.86
+   * - clk_ch
+     - 1
+     - east
+     - Metal3
+     - y 142.38
+   * - ch_symbol[31:0]
+     - 32
+     - east
+     - Metal3
+     - y 381.78 to 1194.48
+   * - ch_valid, ch_block_start, ch_track_start, ch_gate (4 each)
+     - 16
+     - east
+     - Metal3
+     - y 547.68 to 1013.88
+   * - scan_en, test_mode
+     - 2
+     - south
+     - Metal2
+     - x 20.64 to 164.64
+   * - scan_out[7:0]
+     - 8
+     - south
+     - Metal2
+     - x 87.84 to 279.84
+   * - scan_in[7:0]
+     - 8
+     - south
+     - Metal2
+     - x 140.64 to 299.04
+   * - clk_reg, clk_test
+     - 2
+     - south
+     - Metal2
+     - x 126.24 and 159.84
+   * - rst_reg_n, rst_ch_n, rst_host_n, rst_core_n
+     - 4
+     - south
+     - Metal2
+     - x 133.44 to 335.04
+   * - reg_req, reg_write, reg_addr[5:0], reg_wdata[31:0]
+     - 40
+     - south
+     - Metal2
+     - x 128.64 to 351.84
+   * - reg_ack, reg_rdata[31:0], reg_irq
+     - 34
+     - south
+     - Metal2
+     - x 155.04 to 342.24
+
+The groups on one edge overlap, because the pin placer interleaves them. The
+south pins stay west of the macro column (x 374.82 um), since nothing inside
+the block routes upright across bank 0. clk_core enters at mid-height on the
+west edge, level with the centre channel that holds its root.
+
+Layers and keep-outs
+--------------------
+
+The block occupies Metal1 to TopMetal1 over its whole outline. TopMetal2 is
+left to the chip.
+
+.. list-table:: Layers inside the block
+   :header-rows: 1
+
+   * - layer
+     - use
+     - routed signal wire, run F
+   * - Metal1
+     - cell pins, the rails of the grid
+     - none
+   * - Metal2
+     - signal routing, macro pins and obstructions, south pins
+     - 1,139 mm
+   * - Metal3
+     - signal routing, macro obstructions, west and east pins
+     - 1,287 mm
+   * - Metal4
+     - signal routing, macro supply pins and obstructions
+     - 933 mm
+   * - Metal5
+     - signal routing, horizontal supply stripes
+     - 709 mm
+   * - TopMetal1
+     - vertical supply stripes, which are the supply pins
+     - none
+   * - TopMetal2
+     - not used
+     - none
+
+The LEF abstract of run F's layout obstructs each of Metal1 to TopMetal1
+with one rectangle from (0, 0) to (1533.60, 2283.75) um, which is where the
+block's shapes end. The strip from y 2283.75 um to the north edge holds no
+shape of the block. The chip may cross the block on TopMetal2 only, and it
+reaches the supply pins with TopVia2. Because the abstract gives no antenna
+figures for the pins, the chip's antenna check of a wire that ends on a block
+pin does not see the gate behind the pin.
+
+Power
+-----
+
+VDD and VSS are the only supplies. The eight macros take VDD on their VDD! and
+VDDARRAY! pins and VSS on VSS!, all inside the block.
+
+.. list-table:: Supply pins, run F
+   :header-rows: 1
+
+   * - net
+     - pins
+     - layer
+     - width
+     - left edges (x)
+     - extent (y)
+   * - VSS
+     - 20
+     - TopMetal1
+     - 2.2 um
+     - 22.58 um + k x 75.6 um, k = 0 to 19
+     - 10.71 to 2283.34 um
+   * - VDD
+     - 20
+     - TopMetal1
+     - 2.2 um
+     - 60.38 um + k x 75.6 um, k = 0 to 19
+     - 11.12 to 2283.75 um
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch of each net (um)
+     - direction
+   * - Metal1
+     - rails along every row
+     - 0.44
+     - 3.78
+     - horizontal
+   * - Metal5
+     - stripes over the cell rows, mid-row, VDD 37.8 um above VSS
+     - 2.2
+     - 75.6
+     - horizontal
+   * - Metal5
+     - straps across each macro's Metal4 supply pins, VDD 20 um above VSS
+     - 2.0
+     - 40.0
+     - horizontal
+   * - TopMetal1
+     - stripes, VDD 37.8 um right of VSS
+     - 2.2
+     - 75.6
+     - vertical
+
+Via stacks join the rails to TopMetal1 where they cross, the Metal5 stripes
+and straps are joined to TopMetal1, and the straps to the macros' Metal4
+supply pins.
+
+The block's share of the chip's static IR-drop budget is 2.5% per rail,
+taken from its TopMetal1 pins down to the cells and macros. The chip's grid
+adds its own drop from the supply to those pins, and the chip's budget must
+keep the block's share free.
+
+.. list-table:: Static IR drop, run F (sign-off)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - average drop
+     - limit
+   * - VDD
+     - 1.03 mV (0.09%)
+     - 0.19 mV
+     - 2.5% (30 mV)
+   * - VSS
+     - 1.71 mV (0.14%)
+     - 0.20 mV
+     - 2.5% (30 mV)
+
+The drop was solved at the typical corner (1.20 V) for the power of the func
+workload on the final netlist, 42.59 mW (35.5 mA), with every TopMetal1 pin
+held at its supply along its whole length. To match that assumption, the
+chip's TopMetal2 stripes must cross and connect all 40 straps.
+
+Clocks
+------
+
+The block has five clock pins and a tree for each functional domain. clk_core
+runs from its pin along the centre channel to its multiplexer and from there
+on a trunk of sg13g2_buf_16 stages to the taps (:doc:`specification`, section
+"Clock distribution"). clk_host, clk_ch and clk_reg start at their
+multiplexers in the south band. In shift, clk_test reaches every domain
+through the same multiplexers. The chip's tree balances its own registers on
+each interface against the mean arrival of the block's domain in the table.
+
+.. list-table:: Clock arrival at the sinks (ns from the clock pin), run F
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - corner
+     - earliest
+     - mean
+     - latest
+     - SRAM clock pins
+     - worst port register from the mean
+   * - clk_core
+     - 4,341 registers, 8 SRAMs
+     - slow
+     - 2.355
+     - 2.617
+     - 2.902
+     - 2.480 to 2.729
+     - 0.168
+   * - clk_core
+     - 4,341 registers, 8 SRAMs
+     - fast
+     - 1.072
+     - 1.160
+     - 1.337
+     - 1.088 to 1.218
+     - 0.058
+   * - clk_host
+     - 1,356 registers
+     - slow
+     - 1.729
+     - 1.778
+     - 1.831
+     -
+     - 0.049
+   * - clk_host
+     - 1,356 registers
+     - fast
+     - 0.719
+     - 0.737
+     - 0.766
+     -
+     - 0.017
+   * - clk_ch
+     - 160 registers
+     - slow
+     - 1.111
+     - 1.129
+     - 1.168
+     -
+     - 0.029
+   * - clk_ch
+     - 160 registers
+     - fast
+     - 0.465
+     - 0.471
+     - 0.487
+     -
+     - 0.009
+   * - clk_reg
+     - 130 registers
+     - slow
+     - 0.724
+     - 0.740
+     - 0.760
+     -
+     - 0.019
+   * - clk_reg
+     - 130 registers
+     - fast
+     - 0.293
+     - 0.310
+     - 0.329
+     -
+     - 0.018
+   * - clk_test, shift
+     - core, host, ch, reg registers
+     - slow
+     -
+     - 4.394, 3.488, 3.077, 2.410
+     -
+     -
+     -
+   * - clk_test, shift
+     - core, host, ch, reg registers
+     - fast
+     -
+     - 1.819, 1.313, 1.229, 0.809
+     -
+     -
+     -
+
+The func rows were measured on run F's final database with the func SDC read
+after the tree, in one OpenROAD session for each corner. Each session loaded
+the Liberty of its corner only, as flow/scripts/load.tcl lists them (standard
+cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at slow
+1.08 V 125 C or fast 1.32 V -55 C), and sign-off's extraction of run F at that
+corner (slow with maximum RC, fast with minimum RC). A sink's figure is the
+midpoint of its early and late arrival, which the SDC's 5% derates leave
+unchanged. Registers are the domain's flip-flops, and clock gates and lockup
+latches are left out. The means equal those that sign-off reports. The port
+register column and the clk_test means are sign-off's own figures for run F,
+and the spread of clk_test was not measured.
+
+With the 5% late derate the latest clk_core register reads 3.058 ns at slow.
+The project's clock report (``make clock-report``) reads the flow's extraction
+at nominal RC and gives 2.942 ns for the latest clk_core sink, against the
+block's target of 2.7 ns (open in signoff/pending).
+
+Port timing
+-----------
+
+Every interface budget in the SDC counts from the mean clock arrival of its
+domain inside the block, not from the clock pin. Each set_input_delay and
+set_output_delay names as its reference pin the register clock pin whose
+arrival is nearest the mean of the domain's registers at the corner in use.
+Both SDC files get that pin from ``at_mean_arrival`` in the sign-off helper
+that they source (/opt/signoff/sdc.tcl), and the mean leaves out the macros
+and clock gates. A host input delay of 6.5 ns therefore counts from the
+clk_host edge at the block's mean host register, which comes 1.778 ns after
+the edge at the clk_host pin at slow in run F. When the chip clocks its own
+registers on an interface at the block's mean arrival, the budgets hold as
+written.
+
+Sign-off holds each port register within 0.5 ns of its domain's mean on
+clk_core and clk_host, 0.6 ns on clk_ch and 1.2 ns on clk_reg. The worst
+offsets of run F are in the clock table.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+     - load
+   * - host_*
+     - func
+     - clk_host
+     - 6.5, 1.0
+     - 6.5, 0.0
+     - 20 fF
+   * - ch_*
+     - func
+     - clk_ch
+     - 9.0, 0.0
+     - 9.0, 0.0
+     - 10 fF
+   * - reg_*
+     - func
+     - clk_reg
+     - 20.0, 0.0
+     - 20.0, 0.0
+     - 10 fF
+   * - scan_*, test_mode
+     - func
+     - the clock of the first or last register reached
+     - half its period, 0.0
+     - half its period, 0.0
+     - 10 fF
+   * - host_*, ch_*, reg_*, scan_in, scan_out
+     - shift
+     - clk_test through the multiplexer of the domain reached
+     - 20.0, 0.0
+     - 20.0, 0.0
+     - as in func
+
+The SDC assumes that sg13g2_buf_4 drives each input and sg13g2_buf_8 each
+clock pin. The reset pins have no budget. Their paths into the reset
+synchronizers are bounded at 8.695 ns with no hold check, so the chip's reset
+network needs no balancing against the clocks.
+
+Resets and stopped clocks
+-------------------------
+
+Each domain has an active-low reset pin, asserted asynchronously and released
+through a reset synchronizer on the domain's own clock. A domain leaves reset
+three edges of its own clock after its pin rises. A domain whose clock is
+stopped leaves reset only once its clock restarts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset pin
+     - released on
+     - clock may stop
+   * - core
+     - rst_core_n
+     - clk_core
+     - only while clk_host, clk_ch and clk_reg are stopped too
+   * - host
+     - rst_host_n
+     - clk_host
+     - at any phase, with or without its reset, while clk_core runs
+   * - ch
+     - rst_ch_n
+     - clk_ch
+     - at any phase, with or without its reset, while clk_core runs
+   * - reg
+     - rst_reg_n
+     - clk_reg
+     - at any phase, with or without its reset, while clk_core runs
+
+clk_core carries the clear handshake of every crossing, hence its rule in the
+table. A stopped clock holds its domain as it was. A peer's reset that falls
+while a clock is stopped takes effect on that domain's first edges after the
+restart, before any transfer, and the running side of the crossing stays
+closed until then. rst_core_n and rst_host_n low together clear the records of
+accepted frames. What each reset does to frames and ports, and how soon each
+interface works again, is given in :doc:`interface`, section "Resets".
+clk_test is used only in shift (section "Scan").
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbp_1) on one of eight chains
+from scan_in[i] to scan_out[i], ordered by domain. A lockup latch
+(sg13g2_dllrq_1), open while the launching domain's clock is low, sits where a
+chain changes domain.
+
+.. list-table:: Scan chains, run F
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - domains in shift order
+     - lockup latches
+   * - 0, 1, 2
+     - 749 each
+     - core
+     -
+   * - 3, 4
+     - 748 each
+     - core
+     -
+   * - 5
+     - 748
+     - core 598, host 150
+     - scan_lockup_5_598
+   * - 6
+     - 748
+     - host
+     -
+   * - 7
+     - 748
+     - host 458, ch 160, reg 130
+     - scan_lockup_7_458, scan_lockup_7_618
+   * - total
+     - 5,987
+     -
+     - 3
+
+In shift, test_mode and scan_en are held at 1 and every reset pin at 1.
+clk_test (25 MHz) then clocks every domain through its multiplexer, each
+reset synchronizer passes its pin straight through, and every clock gate
+passes the clock. ``make scan-sim`` shifts all eight chains on the final
+netlist in 2,279 cycles (runs E and F).
+
+In func, test_mode and scan_en are held at 0. The func SDC still gives the
+test pins half the period of the clock whose registers they reach.
+
+.. list-table:: Test pin budgets in func
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - budget
+   * - test_mode, scan_en, scan_in[0] to scan_in[5], scan_out[0] to
+       scan_out[4]
+     - clk_core
+     - 4.348 ns
+   * - scan_in[6], scan_in[7], scan_out[5], scan_out[6]
+     - clk_host
+     - 5.0 ns
+   * - scan_out[7]
+     - clk_reg
+     - 20.0 ns
+
+Neither mode times a change of test_mode or scan_en, because both are
+constants in each mode. Capture is not a signed-off mode, and a capture cycle
+that clocks two domains at once is not timed by the block's constraints.
+
+Shift-mode exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The four test clocks come from the one clk_test pin, but their trees differ
+by up to 2.0 ns at slow (the clk_test means above), and the functional paths
+between clk_core and the other domains would miss hold in shift. Those that
+end on a flop's D pin or a clock gate's GATE pin have their hold check
+removed in shift. With scan_en at 1 every scan flop takes SCD and every clock
+gate passes the clock, so neither pin is captured, but the kit's hold checks
+on D and GATE carry no SCE condition. The same paths keep their setup checks,
+and the scan paths, which end on SCD, and the lockup latches keep every check.
+
+.. list-table:: Hold exceptions in constraints/tfi_shift.sdc
+   :header-rows: 1
+
+   * - from
+     - to
+   * - clk_test_core
+     - D and GATE pins clocked by clk_test_host, clk_test_ch or clk_test_reg
+   * - clk_test_host, clk_test_ch, clk_test_reg
+     - D and GATE pins clocked by clk_test_core
+
+tests/shift/sce_check.tcl is the proof. It reads the final netlist under the
+shift SDC's case analysis and requires SCE at logic 1 on every instance that
+has an SCE pin. On run F it found 6,039 of 6,039, the 5,987 scan flops and 52
+clock gates (``make shift-sce``). With scan_en held low
+(tests/cases/shift_scan_en_low.sdc) it finds none and fails
+(``make shift-sce-bad``). Both run in CI.
+
+One shift hold path is still open. host_data[21] into
+u_host_port.word_data[21]/D misses by 0.0015 ns at fast in run F's sign-off,
+because it starts at an input port, which the exceptions do not cover
+(signoff/pending).
 
 Views
 -----
+
+``make views`` builds the views from the final database into
+build/tfi/views/. The LEF abstract and the two Liberty models are also
+committed in views/.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file (after ``make views``)
-     - note
+     - files
+     - content
    * - layout
-     - build/tfi/views/tfi.gds
-     - streamed from the final database, with fill cells
+     - tfi.gds
+     - streamed from the final database, fill cells included
    * - abstract
-     - build/tfi/views/tfi.lef
-     - pins on Metal2 to Metal4 at the edges, supply pins on TopMetal1
+     - tfi.lef
+     - outline, pins, and obstructions on Metal1 to TopMetal1
    * - timing
-     - build/tfi/views/tfi_slow.lib, build/tfi/views/tfi_fast.lib
-     - one corner a file, each written in its own session
+     - tfi_slow.lib, tfi_fast.lib
+     - func mode, slow 1.08 V 125 C with maximum RC, fast 1.32 V -40 C with
+       minimum RC
    * - netlist
-     - build/tfi/views/tfi.v
-     - the final netlist, scan chains stitched
+     - tfi.v, tfi_pg.v
+     - the final netlist with its scan chains, without and with supply pins
    * - parasitics
-     - build/tfi/views/tfi_slow.spef, build/tfi/views/tfi_fast.spef
-     - extracted from the final layout
+     - tfi_slow.spef, tfi_fast.spef
+     - extracted from the final layout at each corner
    * - constraints
-     - constraints/tfi_func.sdc, constraints/tfi_shift.sdc
-     - the block's own constraints by mode
+     - tfi_func.sdc, tfi_shift.sdc
+     - the block's SDC of each mode
 
-The block is one flat level with no hardened partition inside it, so its own
-timing, taken from the flat layout in each mode and corner, is its flat
-timing; no lower level's timing view enters it. The timing views above are
-written one corner a session, since with several corners loaded the fast view
-would take the slow corner's clock-to-output and hide hold misses at the top.
-
-Placement and pins
-------------------
-
-Host pins are on the west edge, because the buffer manager sits across the
-die. Channel pins are on the east edge, next to the write channel. The
-register port, the resets and the test pins are on the south edge. clk_core
-enters at mid-height on the west edge, which is the nearest edge point to the
-block's clock root, so the chip's clock tree should reach that pin with the
-least insertion delay it can.
-
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply
-pins. TopMetal2 is free for the chip, which connects the block's VDD and VSS
-straps on TopMetal1 from TopMetal2 through its own grid.
-
-Clocks and resets
------------------
-
-clk_core must run whenever any other clock runs, because it carries every
-crossing's handshake. clk_host, clk_ch and clk_reg may stop at any phase and
-restart, with or without their domain's reset, while clk_core runs. The four
-resets are asynchronous inputs; each is released inside the block through a
-synchronizer on its own clock, so a domain whose clock is stopped leaves
-reset only when its clock restarts. Hold every reset pin high in scan shift.
-
-Scan
-----
-
-Eight scan chains run from scan_in[i] to scan_out[i]. In shift, test_mode and
-scan_en are 1 and clk_test (25 MHz) clocks every domain through the block's
-clock multiplexers; the reset synchronizers pass their reset pins straight
-through, so the pins must be held high. Lockup latches sit where a chain
-changes domain.
-
-In shift the paths between clk_core and the other domains that end on a
-flop's D pin or a clock gate's GATE pin have no hold check: with scan_en at 1
-every scan flop takes its scan input and every clock gate passes the clock, so
-those pins are not captured (constraints/tfi_shift.sdc; tests/shift/sce_check.tcl
-finds SCE at logic 1 on every scan flop and clock gate under the shift
-constraints). The shift paths themselves, which end on the scan inputs, keep
-every check. Capture is not a signed-off mode: a capture cycle that clocks two
-domains at once is not timed by this block's constraints.
-
-Power
------
-
-The static IR-drop limit of 2.5% per rail applies to the block's own grid,
-fed at its TopMetal1 supply pins. The chip's grid adds its own drop on top,
-so the chip budget must leave the block's share free.
+Each timing view is written in a session with only its own corner loaded.
+With both corners loaded, the fast view would take the slow corner's clock to
+output and hide hold misses at the chip level.

@@ -199,9 +199,65 @@ driven as eight byte enables), tfi_clock_gate (sg13g2_slgcp_1, test enable on
 scan_en), tfi_clock_mux (functional clock or clk_test), tfi_sync (two-flop
 synchronizer) and tfi_reset_sync.
 
-LANES is 8. The requirements allow 4 to 16 after trial synthesis; the choice
-and its cell counts are recorded in runs/. A lane takes one symbol a cycle, so
-the pass engine moves one word a cycle.
+Lanes and size
+~~~~~~~~~~~~~~
+
+LANES is 8. A lane takes one symbol a cycle, so eight lanes take the whole
+word that a bank read delivers each cycle, and the pass engine moves one word
+a cycle. The requirements allow 4 to 16 lanes. Sixteen lanes would need a
+second pass read port to feed them, as well as eight more lanes, and the frame
+budget does not call for them. At eight lanes, fill and both passes take 5,216
+of the frame's 11,187 clk_core cycles (47%) in the bench run ``workload``,
+against the 85% allowed. The count of bank accesses in section "Frame store"
+gives 5,386 cycles (48%) for the same phases.
+
+The planned size of about 31,000 instances assumed more logic than that
+budget needs. It is replaced by the counts below.
+
+.. list-table:: Size at eight lanes
+   :header-rows: 1
+
+   * - count
+     - figure
+     - source
+   * - synthesized cells, macros included
+     - 25,263 (1,688,828 um2)
+     - synthesis of commit 7f64080 (runs/r05)
+   * - routed instances, fill cells excluded
+     - 38,479
+     - final layout of run F (runs/r06)
+
+The routed count includes every instance of the final layout other than the
+120,566 fill cells. The floorplan removes the 2,124 buffers and tie cells of
+synthesis, and the later stages add cells that synthesis does not count:
+
+.. list-table:: Routed instances of run F
+   :header-rows: 1
+
+   * - instances
+     - count
+   * - macros
+     - 8
+   * - netlist cells from synthesis, scan flops and clock gates included
+     - 23,131
+   * - lockup latches and their tie cells
+     - 6
+   * - tie cells, one for each tied pin
+     - 6,023
+   * - clock tree: trunk 30, tree buffers 1,826, delay buffers 364, dummy
+       loads 127
+     - 2,347
+   * - hold buffers
+     - 1,528
+   * - repair buffers from placement, fanout, port and timing repair
+     - 4,457
+   * - antenna diodes
+     - 979
+   * - total
+     - 38,479
+
+The kit has no tap or end-cap cells. Sign-off reports the same layout as
+38,471 placed cells, the macros aside.
 
 Pipeline
 ~~~~~~~~
@@ -380,14 +436,18 @@ cuts, and are reported so.
 Floorplan
 ---------
 
-The core is about 3.5 mm2: 1.20 mm2 of macros and about 0.65 mm2 of cells at
-52% utilization, fixed from the first synthesis in runs/. Each macro is
-784.48 x 191.34 um, blocks Metal1 to Metal4 and has its signal pins on Metal2
-along one long edge. The eight macros form one column in the middle of the core
-as four facing pairs. In each pair the lower bank is mirrored (MX) so its pins
-face up, and the upper bank (R0) faces down onto the same channel, which holds
-both banks' input and read registers. Between pairs 1 and 2, at mid-height, a
-centre channel holds the clk_core root and the core reset synchronizer.
+The outline is fixed. The die is 1533.60 x 2294.46 um (3.519 mm2), and the
+core is 1513.44 x 2271.78 um (3.438 mm2), with its lower left corner at
+(10.08, 11.34) um in the die. Utilization is always reported against this
+core.
+
+Each macro is 784.48 x 191.34 um, blocks Metal1 to Metal4 and has its signal
+pins on Metal2 along one long edge. The eight macros form one column in the
+middle of the core as four facing pairs. In each pair the lower bank is
+mirrored (MX) so its pins face up, and the upper bank (R0) faces down onto the
+same channel, which holds both banks' input and read registers. Between pairs
+1 and 2, at mid-height, a centre channel holds the clk_core root and the core
+reset synchronizer.
 
 The west band holds the host port at its pins, the host FIFO, fill, the pass
 sequencer and the lanes, with tfi_addr_gen against the column at mid-height.
@@ -397,27 +457,58 @@ reset synchronizers and the test pins. Host pins are on the west edge, channel
 pins on the east edge, register, reset and test pins on the south edge, and
 clk_core at mid-height on the west edge.
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes and
-TopMetal1 stripes, with the block's supply pins on TopMetal1. Metal5 stripes
-cross the macros' Metal4 supply pins. TopMetal2 is left to the chip.
+Signals are routed on Metal2 to Metal5. The grid uses Metal1 rails, Metal5
+stripes and TopMetal1 stripes, with the block's supply pins on TopMetal1.
+Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the
+chip.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The core area follows from the first synthesis (runs/r01). The eight macros
-take 8 x 784.48 x 191.34 um = 1.20 mm2. The cells take about 0.48 mm2 after
-synthesis, and scan replacement adds about 0.10 mm2, so at 52% the core is
-(1.20 + 0.58) / 0.52 = 3.43 mm2. A 3:2 outline taller than wide gives
-1513 x 2268 um. The column needs 784 um of width, which leaves two bands of
-about 364 um for the logic on either side.
+The outline was derived once, from the netlist of the frozen RTL (commit
+7f64080), and later runs keep it. The starting utilization is 52%.
 
-Each pin channel carries, for its two banks, two 64-bit read buses that leave
+.. list-table:: Core area
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - eight macros, 8 x 784.48 x 191.34 um
+     - 1,200,819
+   * - standard cells after synthesis
+     - 488,021
+   * - scan replacement, 5,987 flops to sg13g2_sdfrbp_1
+     - 97,765
+   * - total
+     - 1,786,605
+   * - core at 52%
+     - 3,435,779
+
+The outline is taller than wide, with an aspect ratio of 1.5. The width is
+sqrt(3,435,779 / 1.5) = 1513.45 um, rounded to 3,153 sites of 0.48 um
+(1513.44 um). The height is 1.5 x 1513.44 = 2270.16 um, rounded to 601 rows of
+3.78 um (2271.78 um). The core then holds 3,438,203 um2, of which the netlist
+fills 52.0%. Run F's routed layout fills 56.7%.
+
+The margins are whole numbers of sites, rows and routing tracks, so the
+tracks stay on the cells' grid. The 10.08 um margin in x is 21 sites and 21
+track pitches of 0.48 um, and the 11.34 um margin in y is 3 rows and 27 track
+pitches of 0.42 um. The die is therefore 1513.44 + 2 x 10.08 = 1533.60 um wide
+and 2271.78 + 2 x 11.34 = 2294.46 um tall.
+
+The column needs 784.48 um of the width, which leaves 364.48 um on either
+side for the bands and the free strips beside the column. Each macro takes 51
+rows. Of the 601 rows, the eight macros, two gaps of 2 rows between banks that
+stand back to back, the centre channel of 8 rows and 12 rows above and below
+the column leave 157. Each of the four pair channels gets 39 rows
+(147.42 um), and one row is spare.
+
+Each pair channel carries, for its two banks, two 64-bit read buses that leave
 at both ends, two 64-bit write buses and two sets of address and control
 (12 wires each), about 280 horizontal wires in all. Metal3 and Metal5 give
-two horizontal tracks every 0.42 um, so a channel of 30 rows (113 um) has
-about 540 tracks and the buses take about half of them. Nothing may cross a
-macro below Metal5, so every bus leaves its channel horizontally and turns
-only in the bands.
+two horizontal tracks every 0.42 um, so a channel has about 700 tracks and the
+buses take 40% of them. Nothing may cross a macro below Metal5, so every bus
+leaves its channel horizontally and turns only in the bands.
 
 A bank read at the slow corner leaves little of the cycle: the macro's clock
 to output is 6.4 to 6.7 ns, 7.0 ns with the 5% derate, against 8.434 ns of
