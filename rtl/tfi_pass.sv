@@ -27,7 +27,6 @@ module tfi_pass #(
   logic             first3;
   logic             last3;
   logic             valid4;
-  logic             first4;
   logic             last4;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,7 +38,6 @@ module tfi_pass #(
       first3 <= 1'b0;
       last3 <= 1'b0;
       valid4 <= 1'b0;
-      first4 <= 1'b0;
       last4 <= 1'b0;
       parity_ready <= 1'b0;
     end else begin
@@ -50,7 +48,6 @@ module tfi_pass #(
       first3 <= first2;
       last3 <= last2;
       valid4 <= valid3;
-      first4 <= first3;
       last4 <= last3;
       parity_ready <= valid4 & last4;
     end
@@ -83,6 +80,20 @@ module tfi_pass #(
   logic [LANES-1:0][31:0] lane_parity;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic first4;
+
+    // first-symbol flag, one copy per lane
+    // a single flag drove the first-symbol select of all 256 parity flops inside the one-cycle
+    // parity loop, so each lane takes its own copy; keep stops synthesis from merging them
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first4 <= 1'b0;
+      end else begin
+        first4 <= first3;
+      end
+    end
+
     tfi_rs_lane u_lane (
       .clk     (clk),
       .rst_n   (rst_n),

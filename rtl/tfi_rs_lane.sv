@@ -30,6 +30,7 @@ module tfi_rs_lane (
   endfunction
 
   logic       parity_clk;
+  logic       code_q;
   logic [7:0] state [4];
   logic [7:0] previous [4];
   logic [7:0] feedback;
@@ -42,6 +43,20 @@ module tfi_rs_lane (
     .test_enable (scan_en),
     .gated_clk   (parity_clk)
   );
+
+  // code select, one copy per lane
+  // each lane registers the code so that a copy drives only its own parity selects, and keep
+  // stops synthesis from merging the copies back into one flop. the copy lags the code by a
+  // cycle, which is safe because the code changes only when a pass starts, and that pass's
+  // first symbol reaches the lanes four cycles later at the earliest
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_q <= 1'b0;
+    end else begin
+      code_q <= code;
+    end
+  end
 
   // a codeword starts from an all-zero remainder, so the old parity is
   // masked on its first symbol instead of being cleared in a separate cycle
@@ -72,7 +87,7 @@ module tfi_rs_lane (
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
-        state[i] <= code ? c2_next[i] : c3_next[i];
+        state[i] <= code_q ? c2_next[i] : c3_next[i];
       end
     end
   end
