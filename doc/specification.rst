@@ -285,6 +285,12 @@ register is loaded when the lanes finish a codeword and shifts up one symbol
 on every granted pass write, so the symbol to write is always its upper byte
 (write j carries parity symbol 3 - j).
 
+Each lane registers the pass code and the first-symbol flag in flops of its
+own, so neither fans out across the lanes inside the one-cycle parity loop.
+The code copy follows the code one cycle late. That is safe because the code
+changes only when a pass starts, and the first symbol of a pass reaches the
+lanes no earlier than four cycles after it.
+
 RTL freeze
 ~~~~~~~~~~
 
