@@ -45,7 +45,6 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/6_eco.odb
 report: $(BUILD)/reports/final_timing.txt
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/tfi_fast.lib
 
 # a stage reruns when the content of its inputs changes, not their time stamps
 define inputs
@@ -156,15 +155,6 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; rm -f $@; echo "gds failed"; false; }
 
-# views for the chip level, each corner in a session of its own
-$(BUILD)/views/tfi_fast.lib: $(BUILD)/final.gds
-	mkdir -p $(@D)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(@D)) $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/views_$$corner.log; echo "views failed at $$corner"; exit 1; }; \
-	done
-	cp $(BUILD)/final.gds $(@D)/tfi.gds
-
 # wire estimates scaled to a routed layout's extraction: regenerates flow/scripts/wire_rc.tcl
 # from CALIBRATE_BUILD (a finished build folder), and is run by hand, never by a stage
 CALIBRATE_BUILD ?= $(BUILD)
@@ -182,15 +172,17 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/placed.odb --out $(BUILD)/early
 
-# the own scripts run even when sign-off fails, and any failure fails the target; the
-# stop-restart figures are the bench's, read from sign-off's report
-signoff: $(BUILD)/final.gds $(BUILD)/reports/final_timing.txt
+# the views are built first, since sign-off compares the committed ones with them; the own
+# scripts run even when sign-off fails, and any failure fails the target; the stop-restart
+# figures are the bench's, read from sign-off's report
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final_timing.txt views
 	@failed=""; \
 	$(SIGNOFF) --out build/signoff/tfi $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) scan-sim xprop || failed="$$failed simulations"; \
 	$(MAKE) shift-sce || failed="$$failed shift-sce"; \
 	$(MAKE) late-sync LATE_SYNC_SIGNOFF=build/signoff/tfi || failed="$$failed late-sync"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	$(MAKE) views-check || failed="$$failed views-check"; \
 	python3 flow/stop_restart.py build/signoff/tfi/report.json | tee $(BUILD)/reports/stop_restart.txt || failed="$$failed stop-restart"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
@@ -217,3 +209,4 @@ clean:
 	rm -rf $(BUILD)
 
 include mk/tests.mk
+include mk/views.mk

@@ -199,11 +199,12 @@ left to the chip.
      - not used
      - none
 
-The LEF abstract of run F's layout obstructs each of Metal1 to TopMetal1
-with one rectangle from (0, 0) to (1533.60, 2283.75) um, which is where the
+The LEF abstract of run F's layout obstructs each of Metal1 to Metal5 with
+one rectangle from (0, 0) to (1533.60, 2283.75) um, which is where the
 block's shapes end. The strip from y 2283.75 um to the north edge holds no
-shape of the block. The chip may cross the block on TopMetal2 only, and it
-reaches the supply pins with TopVia2. Because the abstract gives no antenna
+shape of the block. TopMetal1 carries only the supply pins, and the abstract
+has no obstruction there, so the chip's grid can reach them. The chip may
+cross the block on TopMetal2, and it reaches the supply pins with TopVia2. Because the abstract gives no antenna
 figures for the pins, the chip's antenna check of a wire that ends on a block
 pin does not see the gate behind the pin.
 
@@ -641,21 +642,37 @@ committed in views/.
      - streamed from the final database, fill cells included
    * - abstract
      - tfi.lef
-     - outline, pins, and obstructions on Metal1 to TopMetal1
+     - outline, pins, supply pins on TopMetal1, obstructions on Metal1 to
+       Metal5
    * - timing
      - tfi_slow.lib, tfi_fast.lib
      - func mode, slow 1.08 V 125 C with maximum RC, fast 1.32 V -40 C with
        minimum RC
    * - netlist
-     - tfi.v, tfi_pg.v
+     - tfi.v, tfi_power.v
      - the final netlist with its scan chains, without and with supply pins
    * - parasitics
      - tfi_slow.spef, tfi_fast.spef
      - extracted from the final layout at each corner
    * - constraints
      - tfi_func.sdc, tfi_shift.sdc
-     - the block's SDC of each mode
+     - each mode's constraints as read with the tree built, written flat, so
+       that the chip needs neither the block's variables nor its helper
+       procedures
 
 Each timing view is written in a session with only its own corner loaded.
 With both corners loaded, the fast view would take the slow corner's clock to
-output and hide hold misses at the chip level.
+output and hide hold misses at the chip level. The views leave out the clock
+ports' driving cell, which the SDC sets for the block alone, and the output
+loads, which the models' own load tables carry. A model keeps one
+clock-to-output figure for each arc, the latest, so the chip's hold checks at
+the block's outputs are optimistic by up to 25.7 ps at slow and 10.2 ps at
+fast (run F). The models carry no derate, and the chip derates the block's
+arcs itself.
+
+``make views-check`` reads the abstract and both models back into OpenROAD
+and compares setup, hold and clock to output at 24 sample host, channel and
+register ports with the block's own timing at the same corner, within 5 ps.
+On run F the worst difference was 1.73 ps at slow and 1.69 ps at fast.
+``make views-check-bad`` shows that the fast model fails against slow
+timing.

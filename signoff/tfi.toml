@@ -75,3 +75,16 @@ reason = "register access fields and read data, held while the request or the ac
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n", "rst_ch_n", "rst_reg_n"]
 reason = "asynchronous reset pins, released through each domain's reset synchronizer"
+
+# views for the chip level, committed as built (make views-commit)
+[[rebuilt]]
+committed = "views/tfi.lef"
+built = "$build/views/tfi.lef"
+
+[[rebuilt]]
+committed = "views/tfi_slow.lib"
+built = "$build/views/tfi_slow.lib"
+
+[[rebuilt]]
+committed = "views/tfi_fast.lib"
+built = "$build/views/tfi_fast.lib"

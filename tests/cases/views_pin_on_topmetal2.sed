@@ -1,0 +1,1 @@
+/^  PIN host_ready$/,/^  END host_ready$/s/LAYER Metal3 ;/LAYER TopMetal2 ;/
