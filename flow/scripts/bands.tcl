@@ -143,7 +143,7 @@ proc band_move_inside {inst region} {
 }
 
 # a new cell (port or repair buffer) joins the fence that it was put in, or else the fence of all
-# its loads, so buffer trees join from the leaves up. The column's exit buffers stay in their channels. After legalization no free cell lies in a
+# its loads, so buffer trees join from the leaves up. After legalization no free cell lies in a
 # fence, so only new ones are taken.
 proc band_adopt {block} {
   set adopted 0
@@ -154,7 +154,7 @@ proc band_adopt {block} {
     }
   }
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [string match column_exit* [$inst getName]]} continue
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -173,7 +173,7 @@ proc band_adopt {block} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [band_is_sequential $inst] || [string match column_exit* [$inst getName]]} continue
+      if {[$inst getGroup] ne "NULL" || [band_is_sequential $inst]} continue
       set groups {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -33,30 +33,6 @@ set port_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $port_net \
   -buffer_name clk_core_port -net_name clk_core_port_net]
 [sta::sta_to_db_inst $port_buffer] setSourceType NETLIST
 
-# a clock gate stands where its enable logic pulled it: bank 1's data gate sat in the channel
-# above bank 1, 440 um from its registers below it, and its tree crossed the bank (runs/r07), so
-# each gate moves to the centre of what it clocks before the trunk is built
-set gates_moved 0
-foreach inst [$block getInsts] {
-  set gclk [$inst findITerm GCLK]
-  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach load [[$gclk getNet] getITerms] {
-    if {[$load getInst] eq $inst} continue
-    set box [[$load getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
-  }
-  if {$count == 0} continue
-  $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
-  incr gates_moved
-}
-puts "clock gates: $gates_moved moved to the centre of their registers"
-detailed_placement
-
 source [file dirname [info script]]/trunk.tcl
 proc mux_output_net {domain} {
   set mux [lindex [get_cells u_clock_mux_${domain}*] 0]
@@ -272,7 +248,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-spread_dense_bins 0.85
 estimate_parasitics -placement
 electrical_summary "clock tree, repair_design"
 

@@ -29,7 +29,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-spread_dense_bins 0.85
 repair_timing -setup -setup_margin 0.05
 repair_hold 0.05
 detailed_placement
