@@ -50,7 +50,6 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 puts "bands: [band_adopt $block] repair cells join a fence"
 detailed_placement -max_displacement {1000 500}
-spread_dense_bins 0.85
 
 estimate_parasitics -placement
 timing_summary "repair_design"
@@ -60,6 +59,7 @@ electrical_summary "repair_design"
 repair_timing -setup -setup_margin 0.3
 puts "bands: [band_adopt $block] repair cells join a fence"
 detailed_placement -max_displacement {1000 500}
+spread_dense_bins 0.80
 check_placement -verbose
 optimize_mirroring
 
