@@ -18,6 +18,36 @@ global_placement -skip_io -density 0.60
 source [file dirname [info script]]/pins.tcl
 global_placement -density 0.60 -timing_driven
 
+# the banks' registers are free, and some drifted to the next pair channel towards the address
+# generator: run G placed 29 of bank 7's registers in the channel of banks 4 and 5, and their
+# wires to the bank's pins crossed two banks, where global route overflowed by 3,357 (runs/r07).
+# Each bank register that lies outside the channel its bank's pins face moves into it.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set bank_name [string range [$inst getName] 0 [string first .u_sram [$inst getName]]]
+  if {[$inst getOrient] eq "MX"} {
+    set low [$box yMax]
+    set high [expr {$low + 148 * $dbu}]
+  } else {
+    set high [$box yMin]
+    set low [expr {$high - 148 * $dbu}]
+  }
+  foreach register [$block getInsts] {
+    if {[string first $bank_name [$register getName]] != 0 || [$register getMaster] eq [$inst getMaster]} continue
+    if {[[$register getMaster] findMTerm CLK] eq "NULL"} continue
+    lassign [$register getLocation] x y
+    if {$y >= $low && $y <= $high} continue
+    set y [expr {min(max($y, $low + 4 * $dbu), $high - 8 * $dbu)}]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - 10 * $dbu)}]
+    $register setLocation $x $y
+    incr moved
+  }
+}
+puts "bank registers: $moved moved into their banks' channels"
+
 # the clk_core mux and the core reset synchronizer stand in the centre channel
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
