@@ -64,6 +64,7 @@ proc electrical_summary {stage} {
 proc spread_dense_bins {limit} {
   set block [ord::get_db_block]
   set bin [expr {40 * [$block getDbUnitsPerMicron]}]
+  set all_padded {}
   foreach pass {1 2 3} {
     set area [dict create]
     set members [dict create]
@@ -90,6 +91,12 @@ proc spread_dense_bins {limit} {
     puts [format "spread: pass %d, densest 40 um bin %.0f%%, %d cells in bins over %.0f%%" $pass [expr {100 * $worst}] [llength $padded] [expr {100 * $limit}]]
     if {![llength $padded]} break
     set_placement_padding -instances [lmap name $padded {sta::find_instance $name}] -left 1 -right 1
+    lappend all_padded {*}$padded
     detailed_placement -max_displacement {1000 500}
+  }
+
+  # the padding served the legalizer only; check_placement would hold a later move to it
+  if {[llength $all_padded]} {
+    set_placement_padding -instances [lmap name [lsort -unique $all_padded] {sta::find_instance $name}] -left 0 -right 0
   }
 }
