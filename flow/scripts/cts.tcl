@@ -242,14 +242,12 @@ estimate_parasitics -placement
 report_clock_skew
 timing_summary "clock tree"
 
-# slew and capacitance on the scaled wire estimate, with margins for what routing adds
+# timing repair on the scaled wire estimate. repair_design here put its buffers on the bank buses
+# at steiner points over the banks, and the legalizer moved them into other channels: global
+# route after the tree overflowed by 4,622 (run I), against 447 congestion markers without it
 scaled_wire_rc
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
 estimate_parasitics -placement
-electrical_summary "clock tree, repair_design"
+electrical_summary "clock tree"
 
 repair_timing -setup -setup_margin 0.05
 repair_hold 0.05

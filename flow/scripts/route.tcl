@@ -25,10 +25,6 @@ timing_summary "global route"
 
 # long nets lose setup to detours, so repair once more on the routed estimate
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
 repair_timing -setup -setup_margin 0.05
 repair_hold 0.05
 detailed_placement
