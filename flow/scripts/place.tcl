@@ -65,6 +65,18 @@ foreach inst [$block getInsts] {
 
 # scan chains by location, then their pins
 stitch_scan_chains $build/reports/scan_chains.txt
+
+# a lockup latch stands by the flop that launches into it, and its output may cross the block to
+# the next domain's flop: chain 7's latch drove 520 fF with a 3.1 ns slew and missed func setup
+# into u_reset_sync_ch by 1.74 ns, which repair_timing left (runs/r07), so each gets a buf_8
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]] || [string match *_tie [$inst getName]]} continue
+  set output [get_nets [[[$inst findITerm Q] getNet] getName]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $output -load_pins [get_pins -of_objects $output -filter "direction == input"] \
+    -location [list [expr {[lindex [$inst getLocation] 0] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[lindex [$inst getLocation] 1] / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name scan_lockup_buffer -net_name scan_lockup_buffer
+}
 source [file dirname [info script]]/pins.tcl
 
 estimate_parasitics -placement
