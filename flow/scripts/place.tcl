@@ -5,6 +5,13 @@ source [file dirname [info script]]/summary.tcl
 open_stage 2_grid.odb
 set block [ord::get_db_block]
 
+# placement repairs on the stock wire figures: with the scaled ones, repair_design and the
+# timing-driven placer spent 7% more wire (3.12 m against 2.91 m of half-perimeter) and global
+# route after the tree overflowed by 575 with 6.5 m of wire (run J), where the same flow on the
+# stock figures routed globally without overflow (trial 7f, runs/r07); the tree stage and the
+# ECO repair on the scaled figures
+source $platform_dir/setRC.tcl
+
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}
 
 # the south band packed itself into the corner beside bank 0 at about 90% (3_place.odb of run D),
