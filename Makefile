@@ -29,7 +29,7 @@ export BUILD_DIR = $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
-.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff calibrate clean FORCE
+.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff calibrate routed-picture clean FORCE
 .PHONY: ci-function ci-place ci-early ci-floorplan
 all: place congestion picture check
 
@@ -165,6 +165,12 @@ calibrate:
 	  $(OPENROAD) $(SCRIPTS)/calibrate.tcl > $(BUILD)/logs/calibrate.log 2>&1 || { tail -20 $(BUILD)/logs/calibrate.log; false; }
 	python3 flow/calibrate.py $(CALIBRATE_BUILD)/final_slow.spef $(BUILD)/calibrate/placement.spef \
 	  $(BUILD)/calibrate/groute.spef $(BUILD)/calibrate/clock_nets.txt $(SCRIPTS)/wire_rc.tcl
+
+# the final layout with its routed clock nets, for the README (run by hand after make signoff)
+ROUTED_PICTURE ?= runs/tfi_routed.png
+routed-picture: $(BUILD)/final.odb
+	PICTURE_DB=$(BUILD)/final.odb PICTURE=$(ROUTED_PICTURE) $(OPENROAD_GUI) $(SCRIPTS)/picture_routed.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+	klayout -b -r $(SCRIPTS)/shrink_image.py -rd path=$(ROUTED_PICTURE)
 
 check: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/placed.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl

@@ -77,7 +77,116 @@ included.
      - 12 markers (29 router violations after the ECO)
      - 25,263 synthesized, 56.7% routed, 3.438
 
+   * - r07 trial 7a, calibrated estimates, no exit buffers
+     - d58ea3e scripts, RTL 7f64080
+     - placement, then global route of the placement
+     - -0.616 (repair_design), -1.223 (repair_timing, u_pass.first4)
+     - -13.3
+     - not run
+     - 0 (placement)
+     - not run
+     - 25,263 synthesized
+
+   * - r07 trial 7b, exit buffers at the column edges
+     - d58ea3e scripts, RTL 7f64080
+     - global route after the tree
+     - +0.199 (placed); -3.204 (global route)
+     - 0.0 (placed)
+     - +0.050 (after the tree)
+     - 18,606
+     - not run
+     - 25,263 synthesized
+
+   * - r07 trial 7c, clock gates moved to their registers
+     - d58ea3e scripts on 7a's placement
+     - global route after the tree
+     - -0.106 (after the tree)
+     - not run
+     - +0.047 (after the tree)
+     - 5,642 congestion markers
+     - not run
+     - 25,263 synthesized
+
+   * - r07 trial 7d, the tree of 78f7f36 on 7a's placement
+     - 78f7f36 scripts on 7a's placement
+     - global route after the tree
+     - +0.045 (after the tree)
+     - 0.0
+     - +0.042 (after the tree)
+     - congested (the router's count was not kept)
+     - not run
+     - 25,263 synthesized
+
+   * - r07 run G, ``make signoff`` from a clean checkout
+     - 78f7f36
+     - global route (stopped)
+     - +0.061 (after the tree); -3.183 (global route)
+     - 0.0 (after the tree)
+     - +0.045 (after the tree)
+     - 3,357
+     - not run
+     - 25,290 synthesized
+
+   * - r07 run H, ``make signoff`` from a clean checkout
+     - a3568a8
+     - global route repair (stopped)
+     - +0.051 (after the tree); -4.203 (global route)
+     - 0.0 (after the tree)
+     - +0.049 (after the tree)
+     - 3,311
+     - not run
+     - 25,290 synthesized
+
+   * - r07 run I, ``make signoff`` from a clean checkout
+     - d74a56f
+     - global route repair (stopped)
+     - +0.083 (after the tree); -3.431 (global route)
+     - 0.0 (after the tree)
+     - +0.050 (after the tree)
+     - 4,622 (269 congestion markers on its placement alone)
+     - not run
+     - 25,290 synthesized
+
+   * - r07 trial 7e, run I's placement, the tree without repair_design
+     - d74a56f scripts, less repair_design after the tree
+     - global route after the tree
+     - -1.737 (after the tree, one lockup latch path); -3.61 (global route)
+     - -1.7
+     - not run
+     - 447 congestion markers
+     - not run
+     - 25,290 synthesized
+
+   * - r07 run J, ``make signoff`` from a clean checkout
+     - 5297d75
+     - global route repair (stopped)
+     - -0.082 (placed); +0.050 (after the tree); -3.651 (global route)
+     - -67.7 (global route)
+     - +0.050 (after the tree)
+     - 575 (6.48 m of wire)
+     - not run
+     - 25,290 synthesized
+
+   * - r07 trial 7f, run J's commit with the stock wire figures at placement
+     - 5297d75 scripts, placement on setRC.tcl
+     - global route after the tree
+     - +0.337 (placed); +0.054 (after the tree)
+     - 0.0
+     - not run
+     - none (no congestion marker)
+     - not run
+     - 25,290 synthesized
+
+   * - r07 run K, ``make signoff`` from a clean checkout
+     - 5f87a10
+     - detailed route, then its antenna round (at this writing)
+     - +0.337 (placed); +0.054 (after the tree); +0.077 (global route, repaired)
+     - 0.0
+     - +0.054 (after the tree)
+     - 0 (4.93 m of wire)
+     - 37 router violations after 10 passes
+     - 25,290 synthesized
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
-r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst;
-sign-off excerpts of run D: r05_signoff.txt, of run F: r06_signoff.txt;
-runs/signoff.csv is written by run F's ``signoff run --record``.
+r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
+r07_closure.rst; sign-off excerpts of run D: r05_signoff.txt, of run F:
+r06_signoff.txt; runs/signoff.csv is written by run F's ``signoff run --record``.

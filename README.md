@@ -26,12 +26,12 @@ Figures are run F's unless marked E.
 |---|---|---|---|
 | frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, commit 7f64080 |
 | fill and both passes | within 85% of the frame (11,187 clk_core cycles) | 5,216 cycles (47%) | bench run `workload`, commit 7f64080 |
-| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 37,285 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops and as many restarts; resets host 2, ch 2, reg 2, core 1; 1 frame survived (good), 5 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), runs E and F |
+| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,506 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart` at commit 74a16ba, printed by `make signoff` (flow/stop_restart.py) with the frame table |
 | coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, commit 7f64080 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 7f64080 |
-| size | about 31,000 instances (planned) | 25,263 cells after synthesis, LANES 8 | runs/r05, r06 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; the survivor request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | `signoff --only mutants`, commits 7f64080 and 6cbfd5d |
+| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,290 cells after synthesis (commit 6cbfd5d; 25,263 at 7f64080), 38,479 routed instances without fill cells (run F), LANES 8 | synthesis, runs/r06 |
 | starting utilization | 52% | 52.0% at the floorplan, 56.8% routed | run E |
-| die | goal to be set from the frozen netlist | 1533.60 x 2294.46 um (3.519 mm2), core 1513.44 x 2271.78 um (3.438 mm2) | runs E, F |
+| die | goal 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2), fixed in floorplan.tcl since commit eb96e47 | runs E, F |
 | setup at slow, func | 8.695 ns, slack not negative | -0.695 ns, 114 endpoints (sign-off); -0.040 ns in the flow's own extracted report; run E -3.485 ns | run F |
 | hold, recovery, removal | not negative at every corner | func hold +0.024 ns slow, +0.015 ns fast; recovery and removal met; shift hold -0.0015 ns at fast on one input port path (host_data[21]), +0.024 ns at slow | run F, sign-off |
 | routing | no violation | 29 router markers after the ECO, at one spot (x 330 to 340 um, y 1,508 to 1,512 um); run E 1,064 | run F |
@@ -67,44 +67,39 @@ counts as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: function checks, flow through placement, early sign-off, the floorplan check, and the own checks' bad inputs (floorplan, stop-restart, shift SCE) |
+| `bash .ci/run` | the test command: function checks, flow through placement, early sign-off, the floorplan check, the late-resolving synchronizer runs, and the own checks' bad inputs (floorplan, stop-restart, shift SCE, late synchronizer) |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, databases under build/tfi/ |
-| `make cts`, `make route`, `make eco`, `make report`, `make gds`, `make views` | clock tree, routing (`ROUTE_ITERATIONS` router passes, 5 by default), the ECO on the routed database, final timing from extraction, GDS, and the views for the chip level |
-| `make signoff` | the whole flow and `signoff run signoff/tfi.toml` with the project's own scripts: scan shift, four-state reset, the shift-mode SCE check, clock report and the stop-restart figures; `BUILD=` names another build folder, `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `THREADS=8` is the count that runs E and F used |
-| `make scan-sim`, `make xprop`, `make shift-sce`, `make clock-report` | the project's own checks: scan shift through all eight chains, the four-state reset simulation, SCE at logic 1 on every scan flop and clock gate under the shift constraints (the proof behind the shift mode's hold exception), and skew, insertion delay and utilization by domain |
+| `make cts`, `make route`, `make eco`, `make report`, `make gds`, `make views` | clock tree, routing (`ROUTE_ITERATIONS` router passes, 10 by default), the ECO on the routed database, final timing from extraction in each mode and corner, GDS, and the views for the chip level |
+| `make signoff` | the whole flow, the views and `signoff run signoff/tfi.toml` with the project's own scripts: scan shift, four-state reset, the shift-mode SCE check, the late-synchronizer bench runs, the clock report, the views check and the stop-restart figures; `BUILD=` names another build folder, `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `THREADS=8` is the count that runs E to J used |
+| `make scan-sim`, `make xprop`, `make shift-sce`, `make clock-report`, `make late-sync`, `make views-check` | the project's own checks: scan shift through all eight chains, the four-state reset simulation, SCE at logic 1 on every scan flop and clock gate under the shift constraints (the proof behind the shift mode's hold exception), skew, insertion delay and utilization by domain, every bench run with synchronizers that resolve a cycle late, and the timing models against the block |
+| `make calibrate CALIBRATE_BUILD=...` | the wire estimates' scale factors (flow/scripts/wire_rc.tcl) from a finished build's extraction |
 
 ## RTL freeze
 
 The RTL is frozen at commit 7f64080. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit.
+report, a review or a failing test, named in their commit; the per-lane pass
+code and first-symbol flag (commit 6cbfd5d) name run F's sign-off setup report.
 
 ## Status
 
-Closed: the specification and interface, the reference model and the
-self-checking testbench (ten runs, all passing), coverage and mutants, and in
-run F structure, equivalence, crossings, placement, grid, parasitics,
-corners, gate-level runs, macros, power, static IR drop, constraints,
-exceptions and the SDC checks, with the project's own scan shift through all
-eight chains, four-state reset and shift-mode SCE check on the final netlist.
-clk_core's skew is met (0.546 ns) since its tree runs on a trunk that keeps
-off the banks (runs/r06).
+Work since run F (runs/r07): the flow's extracted timing now reads each
+corner's RC as sign-off does (run F's layout: -0.6946 ns at slow in func,
+sign-off -0.695; every mode and corner within 17.3 ps), the wire estimates are
+scaled to the extraction (flow/calibrate.py), the pass code and first-symbol
+flag are registered per lane (the class of run F's 114 setup misses), hold
+repair meets the shift budget on the host inputs, the clock trunk keeps the
+kit's fanout limit, and the views for the chip level are built and checked
+(`make views`, `make views-check`). Runs G to J, each a clean `make signoff`,
+were stopped at global route, which overflowed by 575 to 4,622 after the tree
+where repair on the scaled estimate had spread the bank buses across the
+channels; run K (commit 5f87a10) repairs placement on the stock figures and
+routed globally without overflow. At this writing run K has routed (37 router violations after 10 passes,
+all at the mouth of the channel of banks 4 and 5) and goes on through its
+antenna round, the ECO, the views and the sign-off.
 
-`make signoff` runs end to end from a clean checkout: run E (commit a8c84f4)
-went from an empty build folder through synthesis, placement, the tree,
-routing, the ECO, GDS, the whole sign-off in both modes and the own scripts
-in one invocation at 8 threads (`make signoff THREADS=8`), and failed, as it
-must, on the open items below. Its databases up to routing repeat byte for
-byte at that thread count. Run F, the figures above, changed only the ECO
-stage (commit cc22d94) and took run E's routed database as its start, so the
-current main has not itself been run from an empty build folder. Results at
-another thread count may differ.
-
-Open, each listed in `signoff/pending` with its figure: 29 router markers, 12
-DRC markers and 3 LVS shorts at one spot in the west strip; 17 antenna nets;
-setup -0.695 ns at slow in func and a 0.0015 ns shift hold miss on one input
-port; clock slew at typical on 3 pins; slew and capacitance limits on about
-1,200 pins at slow and fanout on two clock trunk branches; clk_core insertion
-delay 2.942 ns against 2.7. runs/r06 lists what comes next for each. The CI
-run (`.ci/run`) covers the function checks, the flow through placement, the
-floorplan check and the bad-input cases of the project's own checks. The
-eight-lane design is 25,263 cells against a planned 31,000 (runs/r01).
+Open, each listed in `signoff/pending` with run F's figure until run K's
+sign-off replaces it: routing, DRC and LVS at one spot, antennas, setup and
+the shift hold miss, clock slew, the electrical limits, and clk_core's
+insertion delay. The CI run (`.ci/run`) covers the function checks, the flow
+through placement, the floorplan check, the late-synchronizer bench runs and
+the bad-input cases of the project's own checks.
