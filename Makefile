@@ -166,9 +166,11 @@ calibrate:
 	python3 flow/calibrate.py $(CALIBRATE_BUILD)/final_slow.spef $(BUILD)/calibrate/placement.spef \
 	  $(BUILD)/calibrate/groute.spef $(BUILD)/calibrate/clock_nets.txt $(SCRIPTS)/wire_rc.tcl
 
-# the final layout with its routed clock nets, for the README (run by hand after make signoff)
+# the final layout with its routed clock nets, for the README (run by hand after make signoff);
+# the database is read as it stands, since a prerequisite on it would start the stages again
 ROUTED_PICTURE ?= runs/tfi_routed.png
-routed-picture: $(BUILD)/final.odb
+routed-picture:
+	@test -f $(BUILD)/final.odb || { echo "$@: $(BUILD)/final.odb is missing"; exit 1; }
 	PICTURE_DB=$(BUILD)/final.odb PICTURE=$(ROUTED_PICTURE) $(OPENROAD_GUI) $(SCRIPTS)/picture_routed.tcl > $(BUILD)/logs/routed_picture.log 2>&1
 	klayout -b -r $(SCRIPTS)/shrink_image.py -rd path=$(ROUTED_PICTURE)
 

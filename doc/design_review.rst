@@ -88,7 +88,8 @@ First review
      - blocks sign-off
      - The shift constraints create clk_test_core, clk_test_host,
        clk_test_ch and clk_test_reg on the clock mux outputs after the tree.
-     - sign-off timing in shift (not yet run, see signoff/pending)
+     - sign-off timing and clocks in shift, run K (runs/r07): port skew
+       within its bar for each of the four test clocks at every corner
    * - E5
      - A register-port reset could not abandon an access that the core had
        already completed.
@@ -116,8 +117,9 @@ First review
      - minor
      - Measured per domain by the project's own script after each clock
        tree, macro clock pins included.
-     - ``make clock-report`` (tests/clock) after the clock tree; clk_core
-       skew is over its target and listed in signoff/pending
+     - ``make clock-report`` (tests/clock) on the extracted final layout;
+       in run K clk_core skew 0.630 ns and insertion 2.905 ns are over their
+       targets and listed in signoff/pending
    * - B3
      - The cell ceiling of 62,000 allows three times the planned logic.
      - minor
@@ -130,14 +132,15 @@ First review
      - costs a milestone
      - clk_core enters at mid-height on the west edge and its root sits in
        the centre channel between pairs 1 and 2.
-     - ``make clock-report`` after the clock tree (clk_core insertion
-       2.638 ns)
+     - ``make clock-report`` on the extracted final layout at maximum RC
+       (run K: clk_core insertion 2.905 ns, over the 2.7 ns target)
    * - B5
      - The west end of each macro channel carries about 300 of some 416
        horizontal tracks at 8 lanes.
      - minor
      - Channels are sized from global route.
-     - global-route overflow at placement (runs/r03, 8)
+     - global-route overflow (runs/r03, 8 at placement; run K, 0 after the
+       tree)
 
 Second review
 -------------

@@ -179,14 +179,16 @@ included.
 
    * - r07 run K, ``make signoff`` from a clean checkout
      - 5f87a10
-     - detailed route, then its antenna round (at this writing)
-     - +0.337 (placed); +0.054 (after the tree); +0.077 (global route, repaired)
-     - 0.0
-     - +0.054 (after the tree)
+     - GDS, views and the whole sign-off
+     - +0.337 (placed); +0.077 (global route, repaired); -0.1103 (sign-off, extracted)
+     - -0.110 (sign-off, 1 endpoint)
+     - met in func and shift
      - 0 (4.93 m of wire)
-     - 37 router violations after 10 passes
-     - 25,290 synthesized
+     - 0 markers (0 router violations after the ECO)
+     - 25,290 synthesized, 57.0% routed, 3.438
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
 r07_closure.rst; sign-off excerpts of run D: r05_signoff.txt, of run F:
-r06_signoff.txt; runs/signoff.csv is written by run F's ``signoff run --record``.
+r06_signoff.txt, of run K: r07_signoff.txt; runs/signoff.csv is written by run
+K's ``signoff run --record``.

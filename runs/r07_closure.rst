@@ -40,8 +40,17 @@ against sign-off's 14.961). On run F's final layout (worst slack, ns)::
 The two differences left are under the 25 ps target. The fast setup figure
 is an output port (host_done), which sign-off reports as output_setup; the
 fast shift hold is the host_data[21] input path, where the reference pin of
-the input budget (at_mean_arrival) is chosen in each session. Run G's table
-is below.
+the input budget (at_mean_arrival) is chosen in each session. Run K, its own final report against its sign-off::
+
+  mode  corner check   flow (make report)   sign-off   difference
+  func  slow   setup     -0.1103             -0.1103      0
+  func  slow   hold       0.0286              0.0286      0
+  func  fast   setup      2.6591              2.6541      5 ps
+  func  fast   hold       0.0344              0.0344      0
+  shift slow   setup     16.3212             16.3212      0
+  shift slow   hold       0.0286              0.0286      0
+  shift fast   setup     17.4822             17.4822      0
+  shift fast   hold       0.0344              0.0344      0
 
 Wire estimates. flow/calibrate.py compares the placement and global-route
 estimates of run F's final layout (flow/scripts/calibrate.tcl) with its
@@ -92,8 +101,17 @@ drove 520 fF with a 3.1 ns slew and missed func setup by 1.74 ns on trial
 7e; +1.111 ns with the buffer).
 
 Run K: 25 slew and 61 capacitance pins over the limits after repair_design
-at placement (stock estimate), and 615 and 302 on the scaled global-route
-estimate after the route stage's repair, which mends timing only.
+at placement (stock estimate), 615 and 302 on the scaled global-route
+estimate after the route stage's repair, which mends timing only, and at
+sign-off 1,132 slew and 413 capacitance pins at slow (run F: 1,188 and 381),
+the worst a bank read register driving 817 fF (run F: 956 fF). One pin is
+over the fanout limit: the first buffer of head 0's gated parity tree drives
+16 (clkbuf_0_u_core.g_head[0].u_head.parity_clk), which the tree builder
+made; the trunk's branches, 21 and 18 in run F, are within it. The
+electrical class stays open: each repair that reached these pins before
+routing also spread the bank buses over the channels, so the next attempt is
+a repair whose buffers are placed by the buses' channels, not by the steiner
+points.
 
 3. Clock tree
 -------------
@@ -128,9 +146,23 @@ the centre of its registers (trial 7c) put the bank gates between channels
 and raised the latest sink to 3.190 ns; without it (trial 7d) the tree read
 2.496 to 2.716 ns on the stock estimate, and runs G to I 2.560 to 2.855 ns.
 
-Run K's tree: clk_core sinks 2.660 to 2.856 ns on the stock placement estimate
-(skew 0.196 ns), no clock pin over 0.22 ns, and every strip end and branch
-within the fanout limit by construction.
+Run K's tree: no clock pin over 0.22 ns at slow after the tree, and
+sign-off's clock checks pass (clock slew at typical within 150 ps on every
+pin, port skew in every mode and corner; run F: 323 ps on 3 pins).
+The project's clock report on the final layout at maximum RC (make
+clock-report, which now reads the slow SPEF)::
+
+  domain    sinks   insertion   skew
+  clk_core  4,365   2.905 ns    0.630 ns   over both targets (2.7, 0.6)
+  clk_host  1,357   1.881       0.190
+  clk_ch      161   1.241       0.051
+  clk_reg     130   0.813       0.036
+
+Run F read 2.942 ns and 0.546 ns on the nominal RC. Insertion and skew stay
+open: the port buffer and the lighter padding took about 0.2 ns off the
+estimate, and maximum RC puts most of it back. The next attempts are a second
+buffer on the 825 um port wire and the root net, and padding toward the
+taps' mean rather than the latest sink.
 
 4. Setup
 --------
@@ -145,7 +177,12 @@ mutants pass as before, and synthesis gives 25,290 cells.
 
 Run K: +0.337 ns after placement, +0.054 ns after the tree and +0.077 ns
 after the route stage's repair on the scaled global-route estimate, where
-the same estimate read -5.037 ns before it.
+the same estimate read -5.037 ns before it. Extracted at maximum RC, the
+routed layout read -0.277 ns before the ECO, and the final layout -0.1103 ns
+in the flow's report and at sign-off alike: one endpoint of 12,661,
+u_core.g_bank[1].u_bank.owner_out[1] to u_core.u_pass.data[62], a bank's
+owner flag into the pass engine's read word. No pass_c2 or first4 path is
+among the endpoints under 0.3 ns. Setup stays open by one path.
 
 5. Hold in shift
 ----------------
@@ -157,8 +194,9 @@ in the ECO) now sets the host inputs' minimum delay to 0 against the same
 reference for the repair (repair_hold in summary.tcl) and reads the SDC again
 after it. No exception was widened.
 
-Run K: hold +0.054 ns after the tree on the flow's own estimate, with the
-host inputs at the shift budget.
+Run K: hold met in both modes at every corner. The final report reads
++0.0286 ns at slow and +0.0344 ns at fast in func and in shift (run F:
+-0.0015 ns at fast in shift).
 
 6. Routing, DRC and LVS
 -----------------------
@@ -217,7 +255,10 @@ work only where markers are left.
 Run K: global route without overflow (4.93 m of wire, 28.99% of the
 resources), and 37 router violations after 10 passes (run E: 218 after 5),
 all at x 300 to 350 um, y 1,450 to 1,550 um, the mouth of the channel of
-banks 4 and 5 again (27 spacing, 10 shorts).
+banks 4 and 5 again (27 spacing, 10 shorts). After the antenna round's
+second route 83 were left, and the ECO's route ended with none. Sign-off's
+routing check and LVS pass (run F: 29 markers and 3 shorts). KLayout's DRC is clean (run F: 12 markers). Those three checks failed in
+run K only on the pending rows that run F had left for them.
 
 7. Antennas
 -----------
@@ -234,25 +275,85 @@ diodes on 171 touched nets, 830 nets touched, and the router ended with no
 violation, but check_antennas then found 26 nets over the ratio against run
 F's 17, so the diodes by the gates did not serve.
 
-Run K: 81 nets over the ratio after the first detailed route, then the
-route stage's antenna round and a second detailed route.
+Run K: 81 nets over the ratio after the first detailed route, 15 after the
+route stage's antenna round, and 17 at sign-off after the ECO, which put 157
+diodes on 46 touched nets (worst ratio 524.61 on Metal3, _07734_ at
+_30485_/A1). The class stays open.
 
 8. The clean run
 ----------------
 
-Run K, from commit 5f87a10 into an empty build folder, is the clean run of
-this record. Its figures above are the flow's own up to detailed routing.
+Run K, one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout of 5f87a10 into an empty build folder, ran every stage, the views,
+the whole sign-off in both modes and the project's own scripts (log excerpt
+in runs/r07_signoff.txt, figures in runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run F
+     - run K
+   * - correlation, flow against sign-off
+     - up to 655 ps (nominal RC)
+     - at most 5 ps in every mode and corner
+   * - setup at slow, func
+     - -0.695 ns, 114 endpoints
+     - -0.1103 ns, 1 endpoint
+   * - hold
+     - -0.0015 ns at fast in shift
+     - met everywhere
+   * - router markers, DRC, LVS
+     - 29, 12, 3 shorts
+     - 0, 0, clean
+   * - antenna
+     - 17 nets
+     - 17 nets
+   * - clock slew at typical
+     - 323 ps on 3 pins
+     - met (80 ps worst)
+   * - slew, capacitance, fanout at slow
+     - 1,188, 381, 2 trunk branches
+     - 1,132, 413, 1 tree buffer
+   * - clk_core insertion, skew (own report)
+     - 2.942 ns, 0.546 ns (nominal RC)
+     - 2.905 ns, 0.630 ns (maximum RC)
+
+Sign-off's verdict was SIGNOFF FAIL, 21 checks passed. routing, drc, lvs and
+clocks failed only because their pending rows had nothing left to cover,
+and rebuilt failed because the committed views were run F's; the views are
+now run K's, and ``signoff run --only rebuilt`` on run K's build passes 3 of
+3. Open: antenna, slack and electrical (signoff/pending), and the own clock
+report. Scan shift (8 chains of 750 flops, 2,285 cycles), four-state reset,
+the SCE proof (6,054 of 6,054), the late-synchronizer runs (30 of 30), the
+views check (worst 2.04 ps at slow) and the stop-restart figures passed.
+Power 41.32 mW, static IR drop 0.16%, utilization 57.0%, 38,975 routed
+instances without fill cells.
+
+After run K finished, ``make routed-picture`` was started from the project's
+own checkout with run K's build folder. Its prerequisite on final.odb started
+the stages again at 4 threads, because the SDC path in the stages' inputs
+differed, and it rewrote 2_floorplan.odb to 4_cts.odb and 5_1_fill.odb and
+their logs before it was stopped; 5_route.odb, 6_eco.odb, final.odb,
+final.gds and the sign-off's own copies were not touched. The figures of run
+K's placement, tree and route stages above were read from its logs before
+that. The target no longer has that prerequisite.
 
 What was not run or not checked
 -------------------------------
 
 - Runs G to J were stopped at global route, so none of them reached sign-off.
-- The flow's extracted timing was compared with sign-off's on run F's layout
-  only; run K's comparison is made from its own final report and sign-off.
+- ``signoff run --release`` was not run on run K's build: run K has open
+  items, and the time of this session was spent on runs G to K.
+- Sign-off was not run again on run K's build with the new pending rows and
+  views, so its recorded verdict stays SIGNOFF FAIL.
+- doc/integration.rst gives run F's insertion delays; run K's clock report is
+  above.
 - Spreading the dense bins lowered the densest 40 um bin from 117% to 101%,
-  but run K's first route left its 37 markers at the same channel mouth.
+  and run K's first route still left its 37 markers at the same channel
+  mouth; the ECO's route cleared them.
 - The diodes that the ECO puts by the gates of touched nets did not lower the
-  antenna count on run F's routed database (26 nets against 17).
-- The column exit buffers and the clock gate moves were dropped after trials
-  7b and 7c; the bank registers' move into their channels stays, though run I
-  overflowed with it.
+  antenna count (26 nets on run F's routed database, 17 in run K).
+- The column exit buffers, the clock gate moves and repair_design after the
+  tree were dropped after trials 7b, 7c and run I; the scaled estimate at
+  placement after run J. The bank registers' move into their channels stays.

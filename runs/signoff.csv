@@ -1,29 +1,41 @@
 name,figure,value
 tfi,bench_clk_ch_restarts,5
 tfi,bench_clk_ch_stops,5
+tfi,bench_clk_ch_stops_domain_reset,2
+tfi,bench_clk_ch_stops_no_reset,2
+tfi,bench_clk_ch_stops_other_reset,1
 tfi,bench_clk_host_restarts,4
 tfi,bench_clk_host_stops,4
+tfi,bench_clk_host_stops_domain_reset,2
+tfi,bench_clk_host_stops_no_reset,2
+tfi,bench_clk_host_stops_other_reset,0
 tfi,bench_clk_reg_restarts,4
 tfi,bench_clk_reg_stops,4
+tfi,bench_clk_reg_stops_domain_reset,2
+tfi,bench_clk_reg_stops_no_reset,2
+tfi,bench_clk_reg_stops_other_reset,0
 tfi,bench_frame_channel_cycles,4864
-tfi,bench_frames_cut,5
-tfi,bench_frames_good,1
+tfi,bench_frames_cut,4
+tfi,bench_frames_good,2
+tfi,bench_frames_good_across_clk_ch_stop,2
+tfi,bench_frames_good_across_clk_host_stop,2
+tfi,bench_frames_good_across_clk_reg_stop,2
 tfi,bench_phase_cycles,5216
 tfi,bench_rst_ch_resets,2
 tfi,bench_rst_core_resets,1
 tfi,bench_rst_host_resets,2
 tfi,bench_rst_reg_resets,2
-tfi,bench_stop_restart_core_cycles,37285
-tfi,cell_area_um2,750107
+tfi,bench_stop_restart_core_cycles,40506
+tfi,cell_area_um2,757291
 tfi,core_area_um2,3.4382e+06
 tfi,die_area_um2,3.51878e+06
 tfi,excepted_endpoints,1304
 tfi,exceptions,20
-tfi,hold_slack_ns,-0.001522
+tfi,hold_slack_ns,0.028625
 tfi,max_delays_ns,8.695
 tfi,period_ns,8.695
-tfi,power_mw,42.5897
-tfi,setup_slack_ns,-0.694639
-tfi,synth_cells,25255
-tfi,timed_endpoints,27082
-tfi,wire_length_um,4.06838e+06
+tfi,power_mw,41.3179
+tfi,setup_slack_ns,-0.110289
+tfi,synth_cells,25282
+tfi,timed_endpoints,27157
+tfi,wire_length_um,4.09993e+06
