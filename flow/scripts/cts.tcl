@@ -14,10 +14,26 @@ foreach group [$block getGroups] {
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
 
-# the tree is built and balanced on the stock wire figures, which gave run F's insertion within
-# 3 ps of its extraction (2.945 and 2.942 ns); the placement estimate gives clock nets the signal
-# figures, and the scaled ones read 0.33 ns more on the same tree (runs/r07)
+# up to run K the tree was built and balanced on the stock wire figures, which gave run F's
+# insertion within 3 ps of its extraction (2.945 and 2.942 ns) with clock nets on every layer
 source $platform_dir/setRC.tcl
+
+# the clock nets are routed on Metal4 and Metal5 (route.tcl), whose resistance is a quarter to a
+# half of Metal2's and Metal3's: on run K's tree, global route put clk_core's latest sink at
+# 2.49 ns against 3.62 on every layer, skew 0.37 against 1.18 ns (runs/r07). The tree is built and
+# balanced on those two layers' mean figures, times the placement calibration's clock factors
+# (wire_rc.tcl); the placement estimate gives a clock net the signal figures, so both are set
+# here, and the repair after the tree takes the scaled ones again
+proc clock_layer_rc {} {
+  source $::scripts_dir/wire_rc.tcl
+  lassign [dict get $wire_scale placement_clock] cap_scale res_scale
+  set res [expr {(6.31424E-04 + 6.84051E-04) / 2 * $res_scale}]
+  set cap [expr {(1.66454E-04 + 8.57431E-05) / 2 * $cap_scale}]
+  set_wire_rc -signal -resistance $res -capacitance $cap
+  set_wire_rc -clock -resistance $res -capacitance $cap
+  puts [format "clock tree: wire figures %.3g kohm/um, %.3g pF/um" $res $cap]
+}
+clock_layer_rc
 
 # clk_core's trunk stays off the banks (trunk.tcl); the tree builder then builds a tree for each
 # of its taps, each of the other domains and each clock gate's output, and buffers no net above them
@@ -56,6 +72,36 @@ clock_tree_synthesis -clk_nets [join $clk_nets " "] -sink_clustering_enable -sin
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
 detailed_placement
+
+# the builder's own root buffer of a gated tree can drive more than the kit's 8 (run K: 16 at
+# clkbuf_0 of head 0's parity clock, runs/r07): such loads go in groups of at most 8, by place,
+# each behind a buf_8 at its centre, ahead of the balancing below
+proc split_clock_fanout {limit} {
+  set split 0
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set cell [sta::find_instance [$inst getName]]
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {$net eq ""} continue
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set parts [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+      set part [lrange $loads $start [expr {$start + $size - 1}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $part {lindex $load 2}] \
+        -location [load_centre [lmap load $part {lindex $load 2}]] -buffer_name clock_split -net_name clock_split
+    }
+    puts "clock fanout: [$inst getName] drove [llength $loads], now $parts buffers"
+    incr split
+  }
+  return $split
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -96,6 +142,9 @@ proc load_centre {loads} {
   }
   set dbu [$::block getDbUnitsPerMicron]
   list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]
+}
+if {[split_clock_fanout 8]} {
+  detailed_placement
 }
 estimate_parasitics -placement
 

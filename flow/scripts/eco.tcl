@@ -4,6 +4,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/drivers.tcl
 open_stage 5_route.odb
 set block [ord::get_db_block]
 
@@ -40,26 +41,51 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and capacitance 
 
 set margin_setup 0.0
 set margin_hold 0.02
-if {$setup < $margin_setup || $hold < 0.0} {
+if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
   # each cell's master and place before the edits
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
+  # only new and resized cells move in legalization: the other cells are locked around it, as
+  # a legalizer free to move them moved 3,153 nets' cells in a trial on run K (runs/r07)
+  proc lock_unchanged {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+      if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    return $locked
+  }
+  proc unlock {locked} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
   remove_fillers
   # the route stage's layers and adjustment, which a new session does not keep
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2-Metal5 0.25
   global_route -start_incremental
   # no repair_design here: on the extracted loads it mended 441 of 1,172 slew and capacitance
   # misses, touched 1,741 nets, and the router then ended the ECO at 1,064 violations where the
-  # route stage had left 326 (first clean run of r06); those misses stand in the sign-off
+  # route stage had left 326 (first clean run of r06). The drivers of the nets still over the
+  # limits on the extracted wires are made stronger where they stand (drivers.tcl)
+  if {$electrical > 0} {
+    strengthen_drivers $build/reports/eco_drivers.rpt
+  }
   if {[worst_setup] < $margin_setup} {
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
   }
   repair_hold $margin_hold
+  set locked [lock_unchanged $before]
   detailed_placement
+  unlock $locked
 
   # the router's antenna round after an ECO refused the ECO's guides (DRT-0352, r06), and the
   # rerouted nets then broke the ratio on 17 nets, so each touched net over 150 um gets a diode
@@ -101,7 +127,9 @@ if {$setup < $margin_setup || $hold < 0.0} {
   }
   puts "eco: $diodes diodes on [dict size $long_nets] touched nets over 150 um"
   global_connect
+  set locked [lock_unchanged $before]
   detailed_placement
+  unlock $locked
 
   # the wires of every net on a new, resized or moved cell go, and are routed again
   set touched [dict create]

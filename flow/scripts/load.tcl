@@ -28,7 +28,8 @@ if {[llength $corners] > 1} {
 # the platform's wire RC, scaled to the extraction at the slow corner's RC (wire_rc.tcl, made by
 # flow/calibrate.py): the stock figures read 47% under the extracted capacitance at placement,
 # so repair_design left 381 pins over the capacitance limit in the routed layout (runs/r07)
-proc scaled_wire_rc {} {
+# margin multiplies the capacitance once more, for a check with room to spare
+proc scaled_wire_rc {{margin 1.0}} {
   source $::platform_dir/setRC.tcl
   source $::scripts_dir/wire_rc.tcl
   set rc [open $::platform_dir/setRC.tcl]
@@ -36,13 +37,13 @@ proc scaled_wire_rc {} {
   close $rc
   lassign [dict get $wire_scale groute_signal] cap_scale res_scale
   foreach {- layer res cap} [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
-    set_layer_rc -layer $layer -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale}]
+    set_layer_rc -layer $layer -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale * $margin}]
   }
   if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text - res cap]} {
     error "load: no set_wire_rc -signal in setRC.tcl"
   }
   lassign [dict get $wire_scale placement_signal] cap_scale res_scale
-  set_wire_rc -signal -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale}]
+  set_wire_rc -signal -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale * $margin}]
 }
 
 proc open_stage {database} {

@@ -2,6 +2,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/bands.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/drivers.tcl
 open_stage 2_grid.odb
 set block [ord::get_db_block]
 
@@ -103,6 +104,19 @@ detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement
 timing_summary "repair_design"
 electrical_summary "repair_design"
+
+# the long nets' drivers, judged on the scaled wire figures with 15% more capacitance, where
+# the routed layout measures them (drivers.tcl); repair goes back to the stock figures after
+scaled_wire_rc 1.15
+estimate_parasitics -placement
+electrical_summary "scaled estimate"
+strengthen_drivers $build/reports/place_drivers.rpt
+puts "bands: [band_adopt $block] repair cells join a fence"
+detailed_placement -max_displacement {1000 500}
+estimate_parasitics -placement
+electrical_summary "drivers"
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 
 # margin for the detours that global route adds to the long nets to banks 0 and 7
 repair_timing -setup -setup_margin 0.3

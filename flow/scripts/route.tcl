@@ -2,6 +2,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/drivers.tcl
 open_stage 4_cts.odb
 set block [ord::get_db_block]
 
@@ -15,8 +16,9 @@ foreach net [$block getNets] {
   }
 }
 
-# global route
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# global route; clock nets on Metal4 and Metal5, whose resistance is a quarter to a half of the
+# lower layers' (cts.tcl)
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.25
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
@@ -25,6 +27,12 @@ timing_summary "global route"
 
 # long nets lose setup to detours, so repair once more on the routed estimate
 global_route -start_incremental
+# drivers of the nets over the slew or capacitance limit on the routed estimate (drivers.tcl):
+# trial P1 still had 145 slew and 70 capacitance pins over here after the placement's pass (runs/r07)
+# (the legalizer's grid is set up first: insert_buffer's own legalization of a one-load buffer
+# stopped on a division by zero in a session with none, trial P3)
+detailed_placement
+strengthen_drivers $build/reports/route_drivers.rpt
 repair_timing -setup -setup_margin 0.05
 repair_hold 0.05
 detailed_placement
@@ -53,12 +61,18 @@ set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1 \
 detailed_route {*}$route_options
 set route_violations [detailed_route_num_drvs]
 puts "route: $route_violations violations left after $::env(ROUTE_ITERATIONS) passes"
-if {[check_antennas]} {
+# One round took run K from 81 nets over the ratio to 15, which the sign-off then found (runs/r07),
+# so rounds repeat while nets are over, up to three
+foreach round {1 2 3} {
+  set over [check_antennas]
+  puts "route: antenna round $round, $over nets over the ratio"
+  if {$over == 0} break
   remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 30
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_options
+  puts "route: [detailed_route_num_drvs] violations left after antenna round $round"
 }
 check_antennas -report_file $build/reports/antenna.rpt
 

@@ -136,7 +136,7 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
   dict for {group members} $groups {
     lassign $group zone side key axis kind
     if {$kind eq "gates"} {
-      dict lappend ::trunk_gate_pins [list [expr {$zone / 2}] $side] {*}[lmap member $members {lindex $member 2}]
+      dict lappend ::trunk_gate_pins [list [expr {$zone / 2}] $side] {*}[lmap member $members {list [lindex $member 2] $key}]
       puts [format "trunk: gates zone %d %s %-9s %4d gates on the branch" $zone $side $key [llength $members]]
       continue
     }
@@ -192,22 +192,31 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
       }
       set y [expr {([lindex $levels [lindex $pair 0]] + [lindex $levels [lindex $pair 1]]) / 2.0}]
       if {[llength $gates] > 4} {
-        set placed {}
-        foreach pin $gates {
-          lappend placed [list {*}[trunk_location [[sta::sta_to_db_pin $pin] getInst]] $pin]
+        # gate branches by the gates' own group (a pair channel, or a band zone), at most eight
+        # each, standing at their gates' centre: run K took gates of two channels on one branch
+        # placed half way to the strip, 620 um from bank 5's gates, whose trees then ended
+        # 0.2 ns after every other (2.905 ns, runs/r07)
+        set by_group [dict create]
+        foreach entry $gates {
+          lassign $entry pin group
+          dict lappend by_group $group [list {*}[trunk_location [[sta::sta_to_db_pin $pin] getInst]] $pin]
         }
-        set placed [lsort -real -index 1 $placed]
-        set parts [expr {int(ceil([llength $placed] / 8.0))}]
-        set size [expr {int(ceil([llength $placed] / double($parts)))}]
-        for {set start 0} {$start < [llength $placed]} {incr start $size} {
-          set part [lrange $placed $start [expr {$start + $size - 1}]]
-          set gx [expr {([tcl::mathop::+ {*}[lmap member $part {lindex $member 0}]] / [llength $part] + $x) / 2.0}]
-          set gy [expr {([tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / [llength $part] + $y) / 2.0}]
-          set gate_branch [trunk_insert $root_net [lmap member $part {lindex $member 2}] $gx $gy clk_core_trunk_gates]
-          lappend branch_inputs [trunk_input $gate_branch]
-          puts [format "trunk: gate branch %s %d gates at %7.1f %7.1f" $side [llength $part] $gx $gy]
+        dict for {group placed} $by_group {
+          set placed [lsort -real -index 0 $placed]
+          set parts [expr {int(ceil([llength $placed] / 8.0))}]
+          set size [expr {int(ceil([llength $placed] / double($parts)))}]
+          for {set start 0} {$start < [llength $placed]} {incr start $size} {
+            set part [lrange $placed $start [expr {$start + $size - 1}]]
+            set gx [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 0}]] / [llength $part]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / [llength $part]}]
+            set gate_branch [trunk_insert $root_net [lmap member $part {lindex $member 2}] $gx $gy clk_core_trunk_gates]
+            lappend branch_inputs [trunk_input $gate_branch]
+            puts [format "trunk: gate branch %s %-10s %d gates at %7.1f %7.1f" $side $group [llength $part] $gx $gy]
+          }
         }
         set gates {}
+      } else {
+        set gates [lmap entry $gates {lindex $entry 0}]
       }
       lappend loads {*}$gates
       if {![llength $loads]} continue
