@@ -44,7 +44,25 @@ proc violating_nets {report} {
   return $nets
 }
 
-proc strengthen_drivers {report {buffer_cell sg13g2_buf_8} {stage_size 4}} {
+# Two passes: a resized gate still over its limit gets the next size or a buffer in the second.
+# estimate is the command that brings the parasitics up to date between passes; with an
+# extraction loaded there is none, and a net whose driver or load is a buffer of this pass keeps
+# its old wire's parasitics, so such nets are left alone (trial on run K's routed database: a
+# second pass without that rule buffered 275 of the 285 buffered nets again, runs/r07)
+proc strengthen_drivers {report {estimate ""} {passes 2}} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set changed [strengthen_drivers_pass $report.$pass]
+    incr total $changed
+    if {$changed == 0} break
+    if {$estimate ne ""} {
+      eval $estimate
+    }
+  }
+  return $total
+}
+
+proc strengthen_drivers_pass {report {buffer_cell sg13g2_buf_8} {stage_size 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set resized 0
@@ -53,6 +71,16 @@ proc strengthen_drivers {report {buffer_cell sg13g2_buf_8} {stage_size 4}} {
   dict for {name net} [violating_nets $report] {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
+      incr skipped
+      continue
+    }
+    set handled 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[string match driver_buffer* [get_full_name [get_cells -of_objects $pin]]]} {
+        set handled 1
+      }
+    }
+    if {$handled} {
       incr skipped
       continue
     }
@@ -95,10 +123,8 @@ proc strengthen_drivers {report {buffer_cell sg13g2_buf_8} {stage_size 4}} {
     set buffer [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name driver_buffer -net_name driver_buffer]
-    # later timing repair would take it out again where a path is short of slack
-    set_dont_touch $buffer
     incr buffered
   }
-  puts "drivers: $resized resized, $buffered buffered, $skipped left (clock, macro, port or several drivers)"
+  puts "drivers: $resized resized, $buffered buffered, $skipped left (clock, macro, port, several drivers or buffered before)"
   expr {$resized + $buffered}
 }

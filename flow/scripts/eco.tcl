@@ -161,6 +161,13 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
   check_placement -verbose
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
   puts "eco: [detailed_route_num_drvs] router violations left"
+  # markers left: the router starts again on its own wires, twice at most (a trial on run K's
+  # routed database ended the first call at 338, runs/r07)
+  foreach round {1 2} {
+    if {[detailed_route_num_drvs] == 0} break
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+    puts "eco: [detailed_route_num_drvs] router violations left after round [expr {$round + 1}]"
+  }
 
   # no antenna round here: after repair_antennas the router refused the ECO's guides as
   # congested (DRT-0352, r06); the nets over the ratio stand in the sign-off's antenna check

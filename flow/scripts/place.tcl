@@ -110,7 +110,7 @@ electrical_summary "repair_design"
 scaled_wire_rc 1.15
 estimate_parasitics -placement
 electrical_summary "scaled estimate"
-strengthen_drivers $build/reports/place_drivers.rpt
+strengthen_drivers $build/reports/place_drivers.rpt "estimate_parasitics -placement"
 puts "bands: [band_adopt $block] repair cells join a fence"
 detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement

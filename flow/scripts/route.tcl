@@ -31,8 +31,13 @@ global_route -start_incremental
 # trial P1 still had 145 slew and 70 capacitance pins over here after the placement's pass (runs/r07)
 # (the legalizer's grid is set up first: insert_buffer's own legalization of a one-load buffer
 # stopped on a division by zero in a session with none, trial P3)
+# With 15% more capacitance, as at placement, for the detours that detailed routing adds
 detailed_placement
+scaled_wire_rc 1.15
+estimate_parasitics -global_routing
 strengthen_drivers $build/reports/route_drivers.rpt
+scaled_wire_rc
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05
 repair_hold 0.05
 detailed_placement
