@@ -74,7 +74,7 @@ $(eval $(call inputs,names,$(BUILD)/6_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wir
 $(eval $(call inputs,report,$(BUILD)/final.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,gds,$(BUILD)/final.def))
 
-stage = $(OPENROAD) $(SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed, log in $(BUILD)/logs/$(1).log"; false; }
+stage = $(OPENROAD) $(SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(or $(2),$(1)).log 2>&1 || { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; echo "$(1) failed, log in $(BUILD)/logs/$(or $(2),$(1)).log"; false; }
 
 # ORFS keeps its own time stamps, so its work area starts empty each time
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -117,9 +117,12 @@ $(BUILD)/5_route.odb: $(BUILD)/route.md5
 	$(call stage,route)
 
 # the last violations are repaired on the routed database, and its result is the final layout
+# in two rounds, the second on the first's result extracted again (eco.tcl)
 $(BUILD)/6_eco.odb: $(BUILD)/eco.md5
 	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_route.spef $(call stage,extract)
-	$(call stage,eco)
+	ECO_INPUT=5_route ECO_OUTPUT=6_eco_1 ECO_TAG=eco $(call stage,eco)
+	EXTRACT_DB=6_eco_1.odb EXTRACT_SPEF=6_eco_1.spef $(call stage,extract,extract_eco)
+	ECO_INPUT=6_eco_1 ECO_OUTPUT=6_eco ECO_TAG=eco2 $(call stage,eco,eco2)
 
 # the final database and DEF, with no net named as a cell (names.tcl)
 $(BUILD)/final.odb: $(BUILD)/names.md5

@@ -106,15 +106,21 @@ xprop-bad: xprop-netlists $(TESTS_MODELS)
 CLOCK_DATABASE ?= $(or $(TESTS_FINAL_DATABASE),$(TESTS_FLOW)/4_cts.odb)
 CLOCK_SDC ?= constraints/tfi_func.sdc
 CLOCK_SPEF ?= $(wildcard $(TESTS_FLOW)/final_slow.spef)
+CLOCK_SPEF_FAST ?= $(wildcard $(TESTS_FLOW)/final_fast.spef)
 
+# the targets are judged at slow with maximum RC; the fast figures (minimum RC) are the
+# insertion delays that the chip's tree balances against at that corner
 .PHONY: clock-report
 clock-report:
 	@$(call tests_tools,openroad)
 	@test -f $(CLOCK_DATABASE) || { echo "$@: $(CLOCK_DATABASE) is missing"; exit 1; }
 	@mkdir -p $(TESTS_WORK)
-	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=slow \
 	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report.txt
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_CORNER=fast \
+	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report_fast.txt
 	@grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report.txt
+	@grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report_fast.txt
 
 # the floorplan check must fail on a placed database with one bank flipped
 FLOORPLAN_BAD_DATABASE = $(TESTS_WORK)/floorplan/flipped.odb

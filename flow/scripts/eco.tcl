@@ -5,7 +5,14 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/drivers.tcl
-open_stage 5_route.odb
+# the ECO runs in rounds (Makefile): the first on the routed database, the second on the first's
+# result, extracted again, for what the first one's rerouting raised: run L's one round left two
+# nets at 305.7 and 304.2 fF against 300, whose rerouted wires had grown by over 15% (runs/r08)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
+puts "eco: $eco_tag, $eco_input.odb to $eco_output.odb"
+open_stage $eco_input.odb
 set block [ord::get_db_block]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
@@ -13,7 +20,7 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # the routed wires' parasitics, extracted in a session of their own at each corner's RC (extract.tcl)
 foreach corner $corners {
-  read_spef -corner $corner $build/5_route_$corner.spef
+  read_spef -corner $corner $build/${eco_input}_$corner.spef
 }
 timing_summary "routed, extracted"
 
@@ -77,7 +84,7 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
   # route stage had left 326 (first clean run of r06). The drivers of the nets still over the
   # limits on the extracted wires are made stronger where they stand (drivers.tcl)
   if {$electrical > 0} {
-    strengthen_drivers $build/reports/eco_drivers.rpt
+    strengthen_drivers $build/reports/${eco_tag}_drivers.rpt
   }
   if {[worst_setup] < $margin_setup} {
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
@@ -117,7 +124,8 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
       if {[[$pin getInst] getMaster] eq $diode_master} continue
-      set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+      # a later round's diodes take its own prefix, since the first round's names stand
+      set diode [odb::dbInst_create $block $diode_master [expr {$eco_tag eq "eco" ? "eco_diode_$diodes" : "${eco_tag}_diode_$diodes"}]]
       lassign [[$pin getInst] getLocation] x y
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
@@ -154,18 +162,18 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
     }
   }
   puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_tag}_congestion.rpt
 
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+  detailed_route -output_drc $build/reports/${eco_tag}_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
   puts "eco: [detailed_route_num_drvs] router violations left"
   # markers left: the router starts again on its own wires, twice at most (a trial on run K's
   # routed database ended the first call at 338, runs/r07)
   foreach round {1 2} {
     if {[detailed_route_num_drvs] == 0} break
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+    detailed_route -output_drc $build/reports/${eco_tag}_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
     puts "eco: [detailed_route_num_drvs] router violations left after round [expr {$round + 1}]"
   }
 
@@ -176,7 +184,7 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
 } else {
   puts "eco: no repair needed"
 }
-check_antennas -report_file $build/reports/eco_antenna.rpt
+check_antennas -report_file $build/reports/${eco_tag}_antenna.rpt
 
-save_stage 6_eco.odb
+save_stage $eco_output.odb
 write_def $build/final.def

@@ -1,15 +1,26 @@
-# skew and insertion delay of every clock domain at the slow corner, macro clock
-# pins included, and the utilization of the core. skew compares late arrivals only,
-# so the 5% derate between early and late is not counted as skew
+# skew and insertion delay of every clock domain at one corner (CLOCK_CORNER, slow unless
+# set), macro clock pins included, and the utilization of the core. skew compares late
+# arrivals only, so the 5% derate between early and late is not counted as skew; the mean
+# is the registers' own, macros left out, as the port budgets' reference pin takes it
 set database $::env(CLOCK_DATABASE)
 set sdc $::env(CLOCK_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $libraries $corner]} {
+  puts "CLOCK REPORT FAIL: no corner $corner"
+  exit 1
+}
+lassign [dict get $libraries $corner] cell_lib macro_corner
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
 set skew_limit 0.6
 set insertion_limit 2.7
 set failures 0
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform_dir/lib/$cell_lib.lib
 read_liberty $sram_lib
 read_db $database
 read_sdc $sdc
@@ -43,6 +54,9 @@ foreach clock [all_clocks] {
   set latest -1e9
   set earliest 1e9
   set count 0
+  set register_sum 0.0
+  set registers 0
+  set macro_arrivals {}
   dict for {pin_name pin} $pins {
     set pin_clocks [get_property $pin clocks]
     if {$pin_clocks eq "" || [lsearch -exact [get_name $pin_clocks] $name] < 0} continue
@@ -50,6 +64,12 @@ foreach clock [all_clocks] {
     set latest [expr {max($latest, $late)}]
     set earliest [expr {min($earliest, $late)}]
     incr count
+    if {$pin in $macro_clock_pins} {
+      lappend macro_arrivals $late
+    } else {
+      set register_sum [expr {$register_sum + $late}]
+      incr registers
+    }
   }
   if {$count == 0} {
     puts [format "FAIL %-14s no clocked sink found" $name]
@@ -58,7 +78,10 @@ foreach clock [all_clocks] {
   }
   set skew [expr {$latest - $earliest}]
   set ok [expr {$skew <= $skew_limit && $latest <= $insertion_limit}]
-  puts [format "%-4s %-14s sinks %5d  insertion %.3f ns  skew %.3f ns" [expr {$ok ? "ok" : "FAIL"}] $name $count $latest $skew]
+  puts [format "%-4s %-14s sinks %5d  insertion %.3f ns  skew %.3f ns  %s" [expr {$ok ? "ok" : "FAIL"}] $name $count $latest $skew $corner]
+  puts [format "     %-14s earliest %.3f  register mean %.3f  latest %.3f%s" $name $earliest \
+    [expr {$registers ? $register_sum / $registers : 0.0}] $latest \
+    [expr {[llength $macro_arrivals] ? [format "  SRAM clock pins %.3f to %.3f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]] : ""}]]
   if {!$ok} {
     incr failures
   }
