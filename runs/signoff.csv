@@ -26,16 +26,16 @@ tfi,bench_rst_core_resets,1
 tfi,bench_rst_host_resets,2
 tfi,bench_rst_reg_resets,2
 tfi,bench_stop_restart_core_cycles,40506
-tfi,cell_area_um2,757291
+tfi,cell_area_um2,760747
 tfi,core_area_um2,3.4382e+06
 tfi,die_area_um2,3.51878e+06
 tfi,excepted_endpoints,1304
 tfi,exceptions,20
-tfi,hold_slack_ns,0.028625
+tfi,hold_slack_ns,0.024394
 tfi,max_delays_ns,8.695
 tfi,period_ns,8.695
-tfi,power_mw,41.3179
-tfi,setup_slack_ns,-0.110289
+tfi,power_mw,41.1551
+tfi,setup_slack_ns,0.101252
 tfi,synth_cells,25282
 tfi,timed_endpoints,27157
-tfi,wire_length_um,4.09993e+06
+tfi,wire_length_um,4.08876e+06
