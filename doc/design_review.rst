@@ -88,8 +88,9 @@ First review
      - blocks sign-off
      - The shift constraints create clk_test_core, clk_test_host,
        clk_test_ch and clk_test_reg on the clock mux outputs after the tree.
-     - sign-off timing and clocks in shift, run K (runs/r07): port skew
-       within its bar for each of the four test clocks at every corner
+     - sign-off timing and clocks in shift, sign-off L2 of run L
+       (runs/r08): port skew within its bar for each of the four test
+       clocks at every corner
    * - E5
      - A register-port reset could not abandon an access that the core had
        already completed.
@@ -118,8 +119,9 @@ First review
      - Measured per domain by the project's own script after each clock
        tree, macro clock pins included.
      - ``make clock-report`` (tests/clock) on the extracted final layout;
-       in run K clk_core skew 0.630 ns and insertion 2.905 ns are over their
-       targets and listed in signoff/pending
+       in run L (runs/r08) clk_core skew 0.521 ns is within its target and
+       insertion 2.825 ns over it, listed in signoff/pending (run K: 0.630
+       and 2.905 ns)
    * - B3
      - The cell ceiling of 62,000 allows three times the planned logic.
      - minor
@@ -133,14 +135,14 @@ First review
      - clk_core enters at mid-height on the west edge and its root sits in
        the centre channel between pairs 1 and 2.
      - ``make clock-report`` on the extracted final layout at maximum RC
-       (run K: clk_core insertion 2.905 ns, over the 2.7 ns target)
+       (run L: clk_core insertion 2.825 ns, over the 2.7 ns target)
    * - B5
      - The west end of each macro channel carries about 300 of some 416
        horizontal tracks at 8 lanes.
      - minor
      - Channels are sized from global route.
-     - global-route overflow (runs/r03, 8 at placement; run K, 0 after the
-       tree)
+     - global-route overflow (runs/r03, 8 at placement; runs K and L, 0
+       after the tree)
 
 Second review
 -------------

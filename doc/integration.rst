@@ -306,114 +306,90 @@ multiplexers in the south band. In shift, clk_test reaches every domain
 through the same multiplexers. The chip's tree balances its own registers on
 each interface against the mean arrival of the block's domain in the table.
 
-.. list-table:: Clock arrival at the sinks (ns from the clock pin), run F
+.. list-table:: Clock arrival at the sinks (ns from the clock pin), run L
    :header-rows: 1
 
    * - clock
      - sinks
      - corner
      - earliest
-     - mean
+     - register mean
      - latest
      - SRAM clock pins
-     - worst port register from the mean
    * - clk_core
-     - 4,341 registers, 8 SRAMs
+     - 4,357 registers, 8 SRAMs
      - slow
-     - 2.355
-     - 2.617
-     - 2.902
-     - 2.480 to 2.729
-     - 0.168
+     - 2.304
+     - 2.577
+     - 2.825
+     - 2.304 to 2.720
    * - clk_core
-     - 4,341 registers, 8 SRAMs
+     - 4,357 registers, 8 SRAMs
      - fast
-     - 1.072
-     - 1.160
-     - 1.337
-     - 1.088 to 1.218
-     - 0.058
+     - 1.026
+     - 1.163
+     - 1.265
+     - 1.026 to 1.265
    * - clk_host
-     - 1,356 registers
+     - 1,357 registers
      - slow
-     - 1.729
-     - 1.778
-     - 1.831
+     - 1.594
+     - 1.733
+     - 1.784
      -
-     - 0.049
    * - clk_host
-     - 1,356 registers
+     - 1,357 registers
      - fast
-     - 0.719
-     - 0.737
-     - 0.766
+     - 0.667
+     - 0.728
+     - 0.756
      -
-     - 0.017
    * - clk_ch
-     - 160 registers
+     - 161 registers
      - slow
-     - 1.111
-     - 1.129
-     - 1.168
+     - 1.143
+     - 1.159
+     - 1.196
      -
-     - 0.029
    * - clk_ch
-     - 160 registers
+     - 161 registers
      - fast
-     - 0.465
-     - 0.471
-     - 0.487
+     - 0.488
+     - 0.495
+     - 0.509
      -
-     - 0.009
    * - clk_reg
      - 130 registers
      - slow
-     - 0.724
-     - 0.740
-     - 0.760
+     - 0.762
+     - 0.784
+     - 0.801
      -
-     - 0.019
    * - clk_reg
      - 130 registers
      - fast
-     - 0.293
-     - 0.310
-     - 0.329
-     -
-     - 0.018
-   * - clk_test, shift
-     - core, host, ch, reg registers
-     - slow
-     -
-     - 4.394, 3.488, 3.077, 2.410
-     -
-     -
-     -
-   * - clk_test, shift
-     - core, host, ch, reg registers
-     - fast
-     -
-     - 1.819, 1.313, 1.229, 0.809
-     -
-     -
+     - 0.316
+     - 0.330
+     - 0.343
      -
 
-The func rows were measured on run F's final database with the func SDC read
-after the tree, in one OpenROAD session for each corner. Each session loaded
-the Liberty of its corner only, as flow/scripts/load.tcl lists them (standard
-cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at slow
-1.08 V 125 C or fast 1.32 V -55 C), and sign-off's extraction of run F at that
-corner (slow with maximum RC, fast with minimum RC). A sink's figure is the
-midpoint of its early and late arrival, which the SDC's 5% derates leave
-unchanged. Registers are the domain's flip-flops, and clock gates and lockup
-latches are left out. The means equal those that sign-off reports. The port
-register column and the clk_test means are sign-off's own figures for run F,
-and the spread of clk_test was not measured.
+The rows are the project's clock report (``make clock-report``,
+tests/clock/clock_report.tcl) on run L's final database (after the ECO's
+second round, sign-off L2), one OpenROAD session
+for each corner with the func SDC read after the tree, that corner's Liberty
+only (standard cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at
+slow 1.08 V 125 C or fast 1.32 V -55 C) and the flow's extraction at that
+corner's RC (slow with maximum RC, fast with minimum RC, as sign-off's). A
+sink's figure is its late arrival without derate. Registers are the clock
+pins that OpenSTA's all_registers gives for the domain (flip-flops and the
+lockup latches), and the mean leaves the SRAMs out. The chip's tree balances
+each interface against the register mean of its domain at the corner in use.
 
-With the 5% late derate the latest clk_core register reads 3.058 ns at slow.
-The project's clock report (``make clock-report``) reads the flow's extraction
-at nominal RC and gives 2.942 ns for the latest clk_core sink, against the
-block's target of 2.7 ns (open in signoff/pending).
+Clock nets are routed on Metal4 and Metal5 only (doc/specification.rst,
+Floorplan). clk_core's latest sink at slow, 2.825 ns, is over the block's
+target of 2.7 ns (open in signoff/pending, runs/r08); at fast it is 1.265 ns.
+Run F's figures, which this table replaces, put clk_core's latest sink at
+2.902 ns at slow and 1.337 ns at fast.
 
 Port timing
 -----------
@@ -425,14 +401,14 @@ arrival is nearest the mean of the domain's registers at the corner in use.
 Both SDC files get that pin from ``at_mean_arrival`` in the sign-off helper
 that they source (/opt/signoff/sdc.tcl), and the mean leaves out the macros
 and clock gates. A host input delay of 6.5 ns therefore counts from the
-clk_host edge at the block's mean host register, which comes 1.778 ns after
-the edge at the clk_host pin at slow in run F. When the chip clocks its own
+clk_host edge at the block's mean host register, which comes 1.733 ns after
+the edge at the clk_host pin at slow in run L (the clock report's mean). When the chip clocks its own
 registers on an interface at the block's mean arrival, the budgets hold as
 written.
 
 Sign-off holds each port register within 0.5 ns of its domain's mean on
-clk_core and clk_host, 0.6 ns on clk_ch and 1.2 ns on clk_reg. The worst
-offsets of run F are in the clock table.
+clk_core and clk_host, 0.6 ns on clk_ch and 1.2 ns on clk_reg; run L's
+sign-off clocks check passes that bar (runs/r08_signoff.txt).
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1

@@ -463,7 +463,9 @@ reset synchronizers and the test pins. Host pins are on the west edge, channel
 pins on the east edge, register, reset and test pins on the south edge, and
 clk_core at mid-height on the west edge.
 
-Signals are routed on Metal2 to Metal5. The grid uses Metal1 rails, Metal5
+Signals are routed on Metal2 to Metal5, and clock nets on Metal4 and Metal5,
+whose resistance is a quarter to a half of Metal2's and Metal3's
+(runs/r08). The grid uses Metal1 rails, Metal5
 stripes and TopMetal1 stripes, with the block's supply pins on TopMetal1.
 Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the
 chip.

@@ -116,11 +116,10 @@ clock-report:
 	@test -f $(CLOCK_DATABASE) || { echo "$@: $(CLOCK_DATABASE) is missing"; exit 1; }
 	@mkdir -p $(TESTS_WORK)
 	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=slow \
-	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report.txt
+	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report.txt; \
 	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_CORNER=fast \
-	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report_fast.txt
-	@grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report.txt
-	@grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report_fast.txt
+	  $(TESTS_OPENROAD) tests/clock/clock_report.tcl | tee $(TESTS_WORK)/clock_report_fast.txt; \
+	grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report.txt && grep -q "CLOCK REPORT PASS" $(TESTS_WORK)/clock_report_fast.txt
 
 # the floorplan check must fail on a placed database with one bank flipped
 FLOORPLAN_BAD_DATABASE = $(TESTS_WORK)/floorplan/flipped.odb

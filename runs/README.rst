@@ -187,8 +187,100 @@ included.
      - 0 markers (0 router violations after the ECO)
      - 25,290 synthesized, 57.0% routed, 3.438
 
+   * - r08 trial 8a, run K's tree routed globally with clock nets on Metal2-5, Metal3-5, Metal4-5
+     - 5f87a10 scripts, clock layers set by hand
+     - global route of run K's 4_cts.odb
+     - clk_core latest sink 3.620, 2.821, 2.493 ns (skew 1.176, 0.480, 0.369) on the routed estimate
+     - not read
+     - not run
+     - 0, 0, 0
+     - not run
+     - 25,290 synthesized
+
+   * - r08 trial 8b (P1), drivers strengthened at placement, gate branches by group
+     - working tree before e337f35 (clock nets on Metal2-5)
+     - global route after the tree
+     - +0.369 (placed); +0.053 (after the tree); -1.566, +0.029 repaired (global route)
+     - 0.0 (global route, repaired)
+     - not run
+     - 0
+     - not run
+     - 25,290 synthesized; 145 slew, 70 capacitance pins over at global route
+
+   * - r08 trial 8c (P2), 8b with clock nets on Metal4-5 and the tree on their figures
+     - working tree before e337f35
+     - global route after the tree
+     - +0.061 (after the tree); -0.986, -0.173 repaired (global route)
+     - -0.9 (global route, repaired)
+     - not run
+     - 0
+     - not run
+     - 156 slew, 72 capacitance pins over at global route
+
+   * - r08 trial 8d (P3), 8c with drivers after global route, the tree's fanout split
+     - e337f35 scripts
+     - global route after the tree
+     - +0.061 (after the tree); -1.985, -0.115 repaired (global route)
+     - -0.1
+     - not run
+     - 0
+     - not run
+     - 36 slew, 5 capacitance pins over at global route
+
+   * - r08 trial 8e (P4), 8d with 15% more capacitance for the pass after global route
+     - d7151fb scripts, 2 threads
+     - global route after the tree
+     - -1.985, -0.048 repaired (global route)
+     - -0.0
+     - not run
+     - 0
+     - not run
+     - 8 slew, 3 capacitance pins over at global route
+
+   * - r08 trial 8f (E1), the ECO with drivers strengthened, on run K's routed database
+     - e337f35 eco.tcl
+     - ECO and extraction
+     - -0.277 before; -0.218 after (extracted, slow)
+     - not read
+     - -0.002 after (extracted, slow)
+     - not run
+     - 338 router markers after 10 passes, 197 after 10 more
+     - 436 drivers changed, 919 nets touched; 147 slew, 41 capacitance pins over after
+
+   * - r08 trial 8g, a second ECO round on run L's ECO result
+     - 7cb4b8f eco.tcl, 6 threads
+     - ECO and extraction
+     - +0.129 before (extracted, slow)
+     - 0.0
+     - +0.023 before
+     - not run
+     - 0 router markers
+     - 1 resized, 1 buffered, 8 nets touched; 0 slew, 0 capacitance pins over after
+
+   * - r08 run L, ``make signoff`` from a clean checkout (sign-off L1)
+     - d7151fb
+     - GDS, views and the whole sign-off
+     - +0.369 (placed); +0.061 (after the tree); -0.244 (global route, repaired); +0.0949 (sign-off)
+     - 0.0
+     - met in func and shift (+0.0235 fast)
+     - 0 (4.93 m of wire)
+     - 0 markers; 0 antenna nets
+     - 25,282 synthesized; 2 capacitance pins over (305.7, 304.2 fF); SIGNOFF FAIL on stale pending rows and views
+
+   * - r08 run L, ECO in two rounds, sign-off L2
+     - 7cb4b8f (ECO onwards), 461112b (views, sign-off)
+     - ECO, GDS, views and the whole sign-off
+     - +0.1013 (sign-off)
+     - 0.0
+     - met in func and shift (+0.0244 fast)
+     - not rerun
+     - 0 markers; DRC and LVS clean; 0 antenna nets
+     - 38,920 routed without fill, 57.1%; no electrical miss; SIGNOFF PASS
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
-r07_closure.rst; sign-off excerpts of run D: r05_signoff.txt, of run F:
-r06_signoff.txt, of run K: r07_signoff.txt; runs/signoff.csv is written by run
-K's ``signoff run --record``.
+r07_closure.rst, r08_closure.rst; sign-off excerpts of run D: r05_signoff.txt,
+of run F: r06_signoff.txt, of run K: r07_signoff.txt, of run L (L2):
+r08_signoff.txt, and of the release run on run L: r08_release.txt;
+runs/signoff.csv is written by sign-off L2's ``signoff run
+--record``.
