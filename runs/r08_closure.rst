@@ -40,7 +40,7 @@ every load. No cell goes where its driver is not. The pass runs three times:
 - at placement, on the scaled estimate with 15% more capacitance, twice with
   the estimate brought up to date between;
 - after global route, on the routed estimate with 15% more capacitance;
-- in the ECO, on the extraction at both corners (a net with a buffer of the
+- in each ECO round, on the extraction at both corners (a net with a buffer of the
   pass is left alone there, since it keeps the old wire's parasitics: a
   second pass without that rule buffered 275 of the 285 buffered nets again).
 
@@ -51,7 +51,7 @@ limit)::
   7f/K   run K's flow                                    25 / 61        (routed: 1,132 / 413)
   8b P1  drivers at placement                            6 / 6          145 / 70, WNS +0.029
   8d P3  + clock layers, + drivers after global route    6 / 6          36 / 5, WNS -0.115
-  8e P4  + 15% more capacitance after global route       3 / 2          8 / 3, WNS -0.048
+  8e P4  + 15% more capacitance after global route       6 / 6 (P3's)   8 / 3, WNS -0.048
 
 Global route had no overflow in any of them (4.92 m of wire). On run K's
 routed database the ECO alone (trial 8f) changed 436 drivers (151 resized,
