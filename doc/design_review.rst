@@ -88,9 +88,9 @@ First review
      - blocks sign-off
      - The shift constraints create clk_test_core, clk_test_host,
        clk_test_ch and clk_test_reg on the clock mux outputs after the tree.
-     - sign-off timing and clocks in shift, sign-off L2 of run L
-       (runs/r08): port skew within its bar for each of the four test
-       clocks at every corner
+     - sign-off timing and clocks in shift, run M's sign-off (runs/r09)
+       and sign-off L2 of run L (runs/r08): port skew within its bar for
+       each of the four test clocks at every corner
    * - E5
      - A register-port reset could not abandon an access that the core had
        already completed.
@@ -119,9 +119,10 @@ First review
      - Measured per domain by the project's own script after each clock
        tree, macro clock pins included.
      - ``make clock-report`` (tests/clock) on the extracted final layout;
-       in run L (runs/r08) clk_core skew 0.521 ns is within its target and
-       insertion 2.825 ns over it, listed in signoff/pending (run K: 0.630
-       and 2.905 ns)
+       in run M (runs/r09), as in run L, clk_core skew 0.521 ns is within
+       its target and insertion 2.825 ns over it, listed in signoff/pending
+       (run K: 0.630 and 2.905 ns; run N: 0.497 and 2.403 ns on a layout
+       whose routing did not finish)
    * - B3
      - The cell ceiling of 62,000 allows three times the planned logic.
      - minor
@@ -135,14 +136,14 @@ First review
      - clk_core enters at mid-height on the west edge and its root sits in
        the centre channel between pairs 1 and 2.
      - ``make clock-report`` on the extracted final layout at maximum RC
-       (run L: clk_core insertion 2.825 ns, over the 2.7 ns target)
+       (runs L and M: clk_core insertion 2.825 ns, over the 2.7 ns target)
    * - B5
      - The west end of each macro channel carries about 300 of some 416
        horizontal tracks at 8 lanes.
      - minor
      - Channels are sized from global route.
-     - global-route overflow (runs/r03, 8 at placement; runs K and L, 0
-       after the tree)
+     - global-route overflow (runs/r03, 8 at placement; runs K, L, M and
+       N, 0 after the tree)
 
 Second review
 -------------

@@ -306,7 +306,7 @@ multiplexers in the south band. In shift, clk_test reaches every domain
 through the same multiplexers. The chip's tree balances its own registers on
 each interface against the mean arrival of the block's domain in the table.
 
-.. list-table:: Clock arrival at the sinks (ns from the clock pin), run L
+.. list-table:: Clock arrival at the sinks (ns from the clock pin), runs L and M
    :header-rows: 1
 
    * - clock
@@ -375,7 +375,8 @@ each interface against the mean arrival of the block's domain in the table.
 
 The rows are the project's clock report (``make clock-report``,
 tests/clock/clock_report.tcl) on run L's final database (after the ECO's
-second round, sign-off L2), one OpenROAD session
+second round, sign-off L2) and on run M's, the release's clean run, which
+reads the same figures (runs/r09), one OpenROAD session
 for each corner with the func SDC read after the tree, that corner's Liberty
 only (standard cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at
 slow 1.08 V 125 C or fast 1.32 V -55 C) and the flow's extraction at that
@@ -387,7 +388,7 @@ each interface against the register mean of its domain at the corner in use.
 
 Clock nets are routed on Metal4 and Metal5 only (doc/specification.rst,
 Floorplan). clk_core's latest sink at slow, 2.825 ns, is over the block's
-target of 2.7 ns (open in signoff/pending, runs/r08); at fast it is 1.265 ns.
+target of 2.7 ns (open in signoff/pending, runs/r08 and runs/r09); at fast it is 1.265 ns.
 Run F's figures, which this table replaces, put clk_core's latest sink at
 2.902 ns at slow and 1.337 ns at fast.
 
@@ -407,8 +408,9 @@ registers on an interface at the block's mean arrival, the budgets hold as
 written.
 
 Sign-off holds each port register within 0.5 ns of its domain's mean on
-clk_core and clk_host, 0.6 ns on clk_ch and 1.2 ns on clk_reg; run L's
-sign-off clocks check passes that bar (runs/r08_signoff.txt).
+clk_core and clk_host, 0.6 ns on clk_ch and 1.2 ns on clk_reg; the
+sign-off clocks check of runs L and M passes that bar (runs/r08_signoff.txt,
+runs/r09_signoff.txt).
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1

@@ -277,10 +277,40 @@ included.
      - 0 markers; DRC and LVS clean; 0 antenna nets
      - 38,920 routed without fill, 57.1%; no electrical miss; SIGNOFF PASS
 
+   * - r09 trials 9a to 9d, flat trees for wide clock gates, half-strip buffers, root by the west strip, on run L's placement
+     - bc97304 scripts (cts.tcl, trunk.tcl, clock_rc.tcl)
+     - the tree; global route for 9b to 9d
+     - +0.060 (9a), +0.059 (9c) after the tree
+     - not read
+     - +0.040 (9a), +0.044 (9c) after the tree
+     - not read
+     - not run
+     - clk_core latest sink on the calibrated estimate: 2.354, 2.381, 2.304, 2.166 ns after the tree (run L's tree 2.489); 2.303 at global route (9d)
+
+   * - r09 run N, ``make signoff`` from a clean checkout
+     - bc97304
+     - routing, the ECO's two rounds, final report
+     - +0.059 (after the tree); -1.867, +0.108 repaired (global route); +0.255 before the second ECO round (extracted, slow)
+     - 0.0
+     - +0.012 before the ECO (extracted)
+     - 0 (4.93 m of wire)
+     - 55 markers after the route stage, 12 after the ECO (Metal5 shorts between bank read buses in the channel between banks 5 and 6)
+     - clk_core insertion 2.403 ns, skew 0.497 ns at slow on the routed layout; not signed off, commit reverted
+
+   * - r09 run M, ``make signoff`` from a clean checkout (the release run)
+     - 75db60b (the release commit's flow, constraints, RTL and views)
+     - GDS, views and the whole sign-off
+     - +0.369 (placed); +0.061 (after the tree); -0.244 (global route, repaired); +0.1013 (sign-off)
+     - 0.0
+     - met in func and shift (+0.0244 fast)
+     - 0 (4,928,580 um of wire)
+     - 0 markers; DRC and LVS clean; 0 antenna nets
+     - as run L: 38,920 routed without fill, 57.1%; no electrical miss; SIGNOFF PASS
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
-r07_closure.rst, r08_closure.rst; sign-off excerpts of run D: r05_signoff.txt,
+r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst; sign-off excerpts of run D: r05_signoff.txt,
 of run F: r06_signoff.txt, of run K: r07_signoff.txt, of run L (L2):
-r08_signoff.txt, and of the release run on run L: r08_release.txt;
-runs/signoff.csv is written by sign-off L2's ``signoff run
---record``.
+r08_signoff.txt, of the release run on run L: r08_release.txt, of run M: r09_signoff.txt,
+and of the release run on run M: r09_release.txt; runs/signoff.csv is
+written by run M's ``signoff run --record`` (equal to sign-off L2's).

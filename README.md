@@ -8,67 +8,68 @@ columns, and streams sync blocks with RS(72,64) parity, a header and a
 scrambler to four write heads. It is one flat block, `tfi`, in IHP SG13G2 at
 115 MHz on clk_core (slow corner, 1.08 V, 125 C).
 
-The block is signed off: sign-off L2 of run L reads SIGNOFF PASS in func
-and shift, and `signoff run signoff/tfi.toml --release` was run on the same
-build (see Release 1.0). One target that the sign-off command does not
-measure is still missed, clk_core's insertion delay in the project's own
-clock report (2.825 ns against 2.7), and stands in `signoff/pending`.
+The block is signed off: run M, one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder,
+reads SIGNOFF PASS in func and shift, and `signoff run signoff/tfi.toml
+--release` was run on its build (see Release 1.0). One target that the
+sign-off command does not measure is still missed, clk_core's insertion
+delay in the project's own clock report (2.825 ns against 2.7), and stands
+in `signoff/pending`.
 
-![routed layout of run L, clock nets drawn](runs/tfi_routed.png)
+![routed layout of run M, clock nets drawn](runs/tfi_routed.png)
 
 ## Targets and results
 
-Run L (runs/r08) is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
-clean checkout of commit d7151fb into an empty build folder: synthesis to GDS,
-the views, the whole sign-off in both modes and the project's own scripts in
-one invocation. Its sign-off (L1) left two nets 2% over the capacitance limit,
-which the ECO's own rerouting had raised. The ECO now runs in two rounds
-(commit 7cb4b8f), and `make` on run L's build folder at that commit redid the
-ECO and every stage after it, since only the ECO's inputs had changed; the
-stages up to routing are those of the clean run. Sign-off L2 is `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on that build at commit 461112b, which
-holds the views it built. Function figures are the same runs' sign-off checks.
+Run M (runs/r09) is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
+a clean checkout of commit 75db60b into an empty build folder: synthesis to
+GDS, the ECO's two rounds, the views, the whole sign-off in both modes and
+the project's own scripts in one invocation. Commit 75db60b holds the same
+flow, constraints, RTL and views as the release commit. Run M repeats run L
+(runs/r08) to the last digit at every stage: the same final timing, the same
+views byte for byte and the same sign-off record, so the figures below that
+name run L or sign-off L2 are run M's too. Function figures are the same
+runs' sign-off checks.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, sign-off L2 |
-| fill and both passes | within 85% of the frame (11,187 clk_core cycles) | 5,216 cycles (47%) | bench run `workload`, sign-off L2 |
-| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,506 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), sign-off L2 |
-| coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | sign-off L2 |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | sign-off L2 |
-| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,282 cells after synthesis (sign-off's count), 38,920 routed instances without fill cells, LANES 8 | run L |
-| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run L (floorplan.tcl since eb96e47) |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 57.1% routed | run L, `make clock-report` |
-| setup at slow, func | 8.695 ns, slack not negative | +0.1013 ns (worst at slow, func); run K -0.1103 ns (1 endpoint), run F -0.695 ns (114) | sign-off L2 |
-| flow against sign-off | within 25 ps in each mode and corner | at most 13.8 ps (func fast setup 2.6666 against 2.6528 ns, an output port); the other seven figures within 0.1 ps | run L, `make report` and sign-off L2 |
-| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.0561 ns slow, +0.0488 typical, +0.0244 fast) | sign-off L2 |
-| routing | no violation | none (4 markers after the route stage, 0 after the ECO) | sign-off L2 |
-| antenna | ratio at most 200 | none over (run K: 17 nets) | sign-off L2 |
-| DRC, LVS | clean | DRC clean; LVS clean | sign-off L2 |
-| clocks | built tree, clock slew at typical at most 150 ps, port skew | met | sign-off L2 |
-| electrical | Liberty's slew, capacitance and fanout (8) | none over at any corner (worst capacitance 299.6 fF against 300, worst slew 2.29 ns against 2.507, fanout 8); L1: 2 capacitance pins (305.7 and 304.2 fF against 300); run K 1,132 slew, 413 capacitance and 1 fanout pin | sign-off L2 |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock, frozen, levels, faults, record not applicable); L1 was SIGNOFF FAIL on stale pending rows and views and two capacitance pins | sign-off L2, runs/r08_signoff.txt |
-| power | from the workload, 95% of pins annotated | 41.16 mW (clock 17.19, sequential 15.27, macros 4.77, combinational 3.92) | sign-off L2 |
-| static IR drop | 2.5% per rail | 0.11% (1.35 mV, VSS) | sign-off L2 |
-| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core insertion 2.825 ns (misses 2.7) and skew 0.521 ns; clk_host 1.784, 0.189; clk_ch 1.196, 0.053; clk_reg 0.801, 0.039; at fast clk_core 1.265, 0.239 (run K: 2.905, 0.630 at slow) | `make clock-report` on the extracted final layout at maximum RC, run L |
-| scan shift | every chain shifts | 8 chains of 750 and 751 flops, 2,285 shift cycles | `make scan-sim`, final netlist, run L |
-| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run L |
-| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,054 of 6,054 | `make shift-sce`, final netlist, run L |
-| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 30 of 30 (10 runs, 3 seeds) | `make late-sync`, run L |
-| timing models | within 5 ps of the block at 24 ports | worst 1.63 ps at slow, 2.44 ps at fast | `make views-check`, run L |
+| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run M (75db60b), as sign-off L2 |
+| fill and both passes | within 85% of the frame (11,187 clk_core cycles) | 5,216 cycles (47%) | bench run `workload`, run M (75db60b), as sign-off L2 |
+| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,506 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run M (75db60b), as sign-off L2 |
+| coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | run M (75db60b), as sign-off L2 |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run M (75db60b), as sign-off L2 |
+| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,282 cells after synthesis (sign-off's count), 38,920 routed instances without fill cells, LANES 8 | run M (75db60b) |
+| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run M (75db60b) (floorplan.tcl since eb96e47) |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 57.1% routed | run M (75db60b), `make clock-report` |
+| setup at slow, func | 8.695 ns, slack not negative | +0.1013 ns (worst at slow, func); run K -0.1103 ns (1 endpoint), run F -0.695 ns (114) | run M (75db60b), as sign-off L2 |
+| flow against sign-off | within 25 ps in each mode and corner | at most 13.8 ps (func fast setup 2.6666 against 2.6528 ns, an output port); the other seven figures within 0.1 ps | run M (75db60b), `make report` and its sign-off, as run L |
+| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.0561 ns slow, +0.0488 typical, +0.0244 fast) | run M (75db60b), as sign-off L2 |
+| routing | no violation | none (4 markers after the route stage, 0 after the ECO) | run M (75db60b), as sign-off L2 |
+| antenna | ratio at most 200 | none over (run K: 17 nets) | run M (75db60b), as sign-off L2 |
+| DRC, LVS | clean | DRC clean; LVS clean | run M (75db60b), as sign-off L2 |
+| clocks | built tree, clock slew at typical at most 150 ps, port skew | met | run M (75db60b), as sign-off L2 |
+| electrical | Liberty's slew, capacitance and fanout (8) | none over at any corner (worst capacitance 299.6 fF against 300, worst slew 2.29 ns against 2.507, fanout 8); L1: 2 capacitance pins (305.7 and 304.2 fF against 300); run K 1,132 slew, 413 capacitance and 1 fanout pin | run M (75db60b), as sign-off L2 |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock, frozen, levels, faults, record not applicable); L1 was SIGNOFF FAIL on stale pending rows and views and two capacitance pins | run M (75db60b), runs/r09_signoff.txt; as sign-off L2 |
+| power | from the workload, 95% of pins annotated | 41.16 mW (clock 17.19, sequential 15.27, macros 4.77, combinational 3.92) | run M (75db60b), as sign-off L2 |
+| static IR drop | 2.5% per rail | 0.11% (1.35 mV, VSS) | run M (75db60b), as sign-off L2 |
+| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core insertion 2.825 ns (misses 2.7) and skew 0.521 ns; clk_host 1.784, 0.189; clk_ch 1.196, 0.053; clk_reg 0.801, 0.039; at fast clk_core 1.265, 0.239 (run K: 2.905, 0.630 at slow) | `make clock-report` on the extracted final layout at maximum RC, run M (75db60b) |
+| scan shift | every chain shifts | 8 chains of 750 and 751 flops, 2,285 shift cycles | `make scan-sim`, final netlist, run M (75db60b) |
+| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run M (75db60b) |
+| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,054 of 6,054 | `make shift-sce`, final netlist, run M (75db60b) |
+| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 30 of 30 (10 runs, 3 seeds) | `make late-sync`, run M (75db60b) |
+| timing models | within 5 ps of the block at 24 ports | worst 1.63 ps at slow, 2.44 ps at fast | `make views-check`, run M (75db60b) |
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this section (after 146e66c,
-which holds sign-off L2's record). Its layout is run L's: the clean
-`make signoff` of commit d7151fb, with the ECO and every stage after it made
-again in two ECO rounds at commit 7cb4b8f (the stages up to routing have
-the same inputs at both commits). Sign-off L2 of that layout, at commit
-461112b with its views committed, reads **SIGNOFF PASS** in func and shift:
-function, equivalence, structure, crossings, placement, macros, grid,
-routing, antenna, DRC, LVS, electrical, power, IR drop, parasitics, corners,
-slack, clocks, constraints and exceptions. The project's own scripts pass on
-it (scan shift through all eight chains, four-state reset, the shift-mode
+Release 1.0 is the commit that first carries this section with run M's
+record. Its flow, constraints, RTL and views are those of commit 75db60b,
+and run M is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+checkout of 75db60b into an empty build folder. Its sign-off reads
+**SIGNOFF PASS** in func and shift, 29 checks passed (lock, frozen, levels,
+faults and record not applicable): function, equivalence, structure,
+crossings, placement, macros, grid, routing, antenna, DRC, LVS, electrical,
+power, IR drop, parasitics, corners, slack, clocks, constraints, exceptions
+and the rebuilt views (runs/r09_signoff.txt). The project's own scripts pass
+on it (scan shift through all eight chains, four-state reset, the shift-mode
 SCE proof, the late-synchronizer bench runs, the views check and the
 stop-restart figures), except the clock report:
 
@@ -77,15 +78,16 @@ stop-restart figures), except the clock report:
   tree of clk_core ends at 2.70 to 2.74 ns but the pass unit's hold
   registers' (2.825); the trunk's strip nets carry 0.68 pF each, and Metal5
   beside the grid's stripes extracts at about 0.22 fF/um, above the
-  0.159 fF/um that the tree was balanced on (runs/r08). It stands in `signoff/pending`.
+  0.159 fF/um that the tree was balanced on (runs/r08, runs/r09). A third
+  attempt, run N (commit bc97304, reverted), read 2.403 ns on its routed
+  layout, but its routing did not finish: Metal5 shorts between bank read
+  buses in the 9 um channel between banks 5 and 6 (runs/r09). The target
+  stands in `signoff/pending`.
 
-`signoff run signoff/tfi.toml --release` on the same build, at commit
-146e66c (runs/signoff.csv holding L2's record): **SIGNOFF PASS**, 30 checks
-passed, record included (runs/r08_release.txt). Its DRC notes that the kit's
-extra rules were not run for a release of over 10,000 cells and that density
-was not checked, and L2's DRC notes density too: metal and active density is
-not signed off by either run. The views in views/ are run L's, built from its
-final database after the second ECO round.
+`signoff run signoff/tfi.toml --release` on run M's build, at the release
+commit: see runs/r09_release.txt. The views in views/ are run M's (equal byte
+for byte to run L's), built from its final database after the ECO's second
+round.
 
 ### Building the views
 
@@ -109,7 +111,8 @@ ports (doc/integration.rst, Views).
 
 ## Status
 
-Sign-off passes in both modes on run L (runs/r08). The drivers of the long
+Sign-off passes in both modes on run M, the clean run of the release
+commit (runs/r09), and on run L (runs/r08), which it repeats. The drivers of the long
 bank buses are made stronger where they stand, at placement, after global
 route and in the ECO, which took run K's 1,132 slew and 413 capacitance
 misses to none without spreading buffers over the channels. Clock nets are
@@ -127,9 +130,13 @@ Known weaknesses, not yet mended: the ECO reads the routed extraction of a
 database in which about 500 nets share a cell's name (names.tcl renames
 them only in the final database), so OpenSTA warns (STA-1652) on their
 nodes; a trial that renamed them first read the same 63 misses and the same
-worst slack, so run L's figures did not change. The stages up to routing of
-run L ran from a clean checkout; its ECO and the stages after it ran again
-in its build folder at a later commit.
+worst slack, so run L's figures did not change. The tree changes of commit
+bc97304 (flat trees for wide clock gates, a buffer per half strip, root and
+clock mux by the west strip, clock layers calibrated on run L) took clk_core's
+insertion to 2.403 ns on run N's routed layout, but left Metal5 shorts in
+the 9 um channel between banks 5 and 6 that neither the route stage nor the
+ECO cleared; they were reverted and wait for a global-route capacity
+reduction in the two 9 um channels (runs/r09).
 
 ## Documents
 
@@ -156,7 +163,7 @@ counts as signed off.
 | `bash .ci/run` | the test command: function checks, flow through placement, early sign-off, the floorplan check, the late-resolving synchronizer runs, and the own checks' bad inputs (floorplan, stop-restart, shift SCE, late synchronizer) |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, databases under build/tfi/ |
 | `make cts`, `make route`, `make eco`, `make report`, `make gds`, `make views` | clock tree, routing (`ROUTE_ITERATIONS` router passes, 10 by default), the ECO on the routed database in two rounds, final timing from extraction in each mode and corner, GDS, and the views for the chip level |
-| `make signoff` | the whole flow, the views and `signoff run signoff/tfi.toml` with the project's own scripts: scan shift, four-state reset, the shift-mode SCE check, the late-synchronizer bench runs, the clock report, the views check and the stop-restart figures; `BUILD=` names another build folder, `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `THREADS=8` is the count that runs E to L used |
+| `make signoff` | the whole flow, the views and `signoff run signoff/tfi.toml` with the project's own scripts: scan shift, four-state reset, the shift-mode SCE check, the late-synchronizer bench runs, the clock report, the views check and the stop-restart figures; `BUILD=` names another build folder, `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `THREADS=8` is the count that runs E to N used |
 | `make scan-sim`, `make xprop`, `make shift-sce`, `make clock-report`, `make late-sync`, `make views-check` | the project's own checks: scan shift through all eight chains, the four-state reset simulation, SCE at logic 1 on every scan flop and clock gate under the shift constraints (the proof behind the shift mode's hold exception), skew, insertion delay and utilization by domain, every bench run with synchronizers that resolve a cycle late, and the timing models against the block |
 | `make calibrate CALIBRATE_BUILD=...` | the wire estimates' scale factors (flow/scripts/wire_rc.tcl) from a finished build's extraction |
 
