@@ -121,7 +121,7 @@ First review
      - ``make clock-report`` (tests/clock) on the extracted final layout;
        in run M (runs/r09), as in run L, clk_core skew 0.521 ns is within
        its target and insertion 2.825 ns over it, listed in signoff/pending
-       (run K: 0.630 and 2.905 ns; run N: 0.497 and 2.403 ns on a layout
+       (run K: 0.630 and 2.905 ns; run N: 0.437 and 2.391 ns on a layout
        whose routing did not finish)
    * - B3
      - The cell ceiling of 62,000 allows three times the planned logic.

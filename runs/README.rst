@@ -295,7 +295,7 @@ included.
      - +0.012 before the ECO (extracted)
      - 0 (4.93 m of wire)
      - 55 markers after the route stage, 12 after the ECO (Metal5 shorts between bank read buses in the channel between banks 5 and 6)
-     - clk_core insertion 2.403 ns, skew 0.497 ns at slow on the routed layout; not signed off, commit reverted
+     - clk_core insertion 2.391 ns, skew 0.437 ns at slow on the final layout (2.403, 0.497 before the ECO); final report setup +0.2525, hold +0.0152 (fast); not signed off, commit reverted
 
    * - r09 run M, ``make signoff`` from a clean checkout (the release run)
      - 75db60b (the release commit's flow, constraints, RTL and views)

@@ -60,10 +60,10 @@ runs' sign-off checks.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this section with run M's
-record. Its flow, constraints, RTL and views are those of commit 75db60b,
-and run M is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
-checkout of 75db60b into an empty build folder. Its sign-off reads
+Release 1.0 is commit aca3364. Its flow, constraints, RTL and views are
+those of commit 75db60b (aca3364 reverts the tree change of bc97304 and adds
+records), and run M is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of 75db60b into an empty build folder. Its sign-off reads
 **SIGNOFF PASS** in func and shift, 29 checks passed (lock, frozen, levels,
 faults and record not applicable): function, equivalence, structure,
 crossings, placement, macros, grid, routing, antenna, DRC, LVS, electrical,
@@ -79,13 +79,17 @@ stop-restart figures), except the clock report:
   registers' (2.825); the trunk's strip nets carry 0.68 pF each, and Metal5
   beside the grid's stripes extracts at about 0.22 fF/um, above the
   0.159 fF/um that the tree was balanced on (runs/r08, runs/r09). A third
-  attempt, run N (commit bc97304, reverted), read 2.403 ns on its routed
-  layout, but its routing did not finish: Metal5 shorts between bank read
-  buses in the 9 um channel between banks 5 and 6 (runs/r09). The target
+  attempt, run N (commit bc97304, reverted), read 2.391 ns (skew 0.437 ns)
+  on its final layout, but its routing did not finish: 12 router markers,
+  Metal5 shorts between bank read buses in the 9 um channel between banks 5
+  and 6 (runs/r09). The target
   stands in `signoff/pending`.
 
 `signoff run signoff/tfi.toml --release` on run M's build, at the release
-commit: see runs/r09_release.txt. The views in views/ are run M's (equal byte
+commit aca3364: **SIGNOFF PASS**, 30 checks passed, record 42 of 42
+(runs/r09_release.txt). Its DRC notes that the kit's extra rules were not
+run for a release of over 10,000 cells and that density was not checked:
+metal and active density is not signed off. The views in views/ are run M's (equal byte
 for byte to run L's), built from its final database after the ECO's second
 round.
 
@@ -133,7 +137,7 @@ nodes; a trial that renamed them first read the same 63 misses and the same
 worst slack, so run L's figures did not change. The tree changes of commit
 bc97304 (flat trees for wide clock gates, a buffer per half strip, root and
 clock mux by the west strip, clock layers calibrated on run L) took clk_core's
-insertion to 2.403 ns on run N's routed layout, but left Metal5 shorts in
+insertion to 2.391 ns on run N's final layout, but left Metal5 shorts in
 the 9 um channel between banks 5 and 6 that neither the route stage nor the
 ECO cleared; they were reverted and wait for a global-route capacity
 reduction in the two 9 um channels (runs/r09).
