@@ -297,6 +297,16 @@ included.
      - 55 markers after the route stage, 12 after the ECO (Metal5 shorts between bank read buses in the channel between banks 5 and 6)
      - clk_core insertion 2.391 ns, skew 0.437 ns at slow on the final layout (2.403, 0.497 before the ECO); final report setup +0.2525, hold +0.0152 (fast); not signed off, commit reverted
 
+   * - r09 trial 9e, run N's tree with global route's Metal5 capacity lowered 60% in the two 9 um channels
+     - bc97304 scripts and the adjustment in route.tcl (not committed), on run N's ``4_cts.odb``
+     - detailed route (antenna rounds not finished)
+     - -2.537, +0.055 repaired (global route)
+     - 0.0
+     - not read
+     - 0 (4,954,744 um of wire)
+     - 1 marker after 10 passes (a Metal4 short to VSS by bank 5's lower west corner)
+     - no Metal5 marker in the channels
+
    * - r09 run M, ``make signoff`` from a clean checkout (the release run)
      - 75db60b (the release commit's flow, constraints, RTL and views)
      - GDS, views and the whole sign-off
