@@ -69,7 +69,7 @@ $(BUILD)/route_settings.txt: FORCE
 	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call inputs,route,$(BUILD)/4_cts.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/drivers.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
-$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/drivers.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(BUILD)/route_settings.txt $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/routing.tcl $(SCRIPTS)/drivers.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,names,$(BUILD)/6_eco.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/names.tcl))
 $(eval $(call inputs,report,$(BUILD)/final.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,gds,$(BUILD)/final.def))
