@@ -122,7 +122,9 @@ First review
        in run M (runs/r09), as in run L, clk_core skew 0.521 ns is within
        its target and insertion 2.825 ns over it, listed in signoff/pending
        (run K: 0.630 and 2.905 ns; run N: 0.437 and 2.391 ns on a layout
-       whose routing did not finish)
+       whose routing did not finish; run P, runs/r10: 0.411 and 2.345 ns
+       on its routed layout before the ECO, whose routing did not finish
+       either)
    * - B3
      - The cell ceiling of 62,000 allows three times the planned logic.
      - minor

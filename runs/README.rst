@@ -317,9 +317,29 @@ included.
      - 0 markers; DRC and LVS clean; 0 antenna nets
      - as run L: 38,920 routed without fill, 57.1%; no electrical miss; SIGNOFF PASS
 
+   * - r10 run P, ``make signoff`` from a clean clone beside the project
+     - 446ad69 (bc97304's tree, Metal5 channel adjustment); ECO of c102a88
+     - the ECO (see r10, section 3)
+     - +0.369 (placed); +0.059 (after the tree); -2.537, +0.055 repaired (global route); -0.577 (routed, extracted)
+     - 0.0 (placed)
+     - +0.048 (after the tree), +0.035 (routed, extracted)
+     - 0 (4,954,744 um of wire)
+     - 1 marker after 10 passes; 153, 220 and 287 after the three antenna rounds, all at the mouth of the channel of banks 4 and 5 (x 300 to 350, y 1,475 to 1,525 um); ECO: see r10
+     - clk_core insertion 2.345 ns, skew 0.411 ns at slow on the routed layout before the ECO (CLOCK REPORT PASS); not signed off
+
+   * - r10 trial W, address fence clear of the channel mouths
+     - 446ad69 with floorplan.tcl's address fence from bank 3 to bank 4, 175.2 um wide (not committed)
+     - global route; the repair after it stopped (EST-0104)
+     - +0.225 (placed); +0.053 (after the tree); -1.355 (global route)
+     - not read
+     - +0.044 (after the tree)
+     - 0 (5,098,903 um of wire)
+     - not run
+     - mouth bins at placement at most 101% (run P 117%)
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
-r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst; sign-off excerpts of run D: r05_signoff.txt,
+r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst, r10_insertion_routing.rst; sign-off excerpts of run D: r05_signoff.txt,
 of run F: r06_signoff.txt, of run K: r07_signoff.txt, of run L (L2):
 r08_signoff.txt, of the release run on run L: r08_release.txt, of run M: r09_signoff.txt,
 and of the release run on run M: r09_release.txt; runs/signoff.csv is

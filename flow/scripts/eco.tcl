@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/drivers.tcl
-source [file dirname [info script]]/routing.tcl
 # the ECO runs in rounds (Makefile): the first on the routed database, the second on the first's
 # result, extracted again, for what the first one's rerouting raised: run L's one round left two
 # nets at 305.7 and 304.2 fF against 300, whose rerouted wires had grown by over 15% (runs/r08)
@@ -15,20 +14,6 @@ set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
 puts "eco: $eco_tag, $eco_input.odb to $eco_output.odb"
 open_stage $eco_input.odb
 set block [ord::get_db_block]
-
-# the router's markers on the input: the route stage's report, or the one that the first round
-# names (ECO_OUTPUT.drc); a round repairs the layout when any are left, even with timing met
-set eco_report $build/reports/${eco_tag}_drc.rpt
-file delete $eco_report $build/$eco_output.drc
-if {$eco_input eq "5_route"} {
-  set input_report $build/reports/route_drc.rpt
-} else {
-  set file [open $build/$eco_input.drc]
-  set input_report [string trim [read $file]]
-  close $file
-}
-lassign [drc_markers $input_report $block] markers_in marker_nets
-puts "eco: $markers_in router markers on $eco_input.odb ($input_report), on [dict size $marker_nets] signal nets"
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_buf_1}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -63,8 +48,7 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and capacitance 
 
 set margin_setup 0.0
 set margin_hold 0.02
-set output_report $input_report
-if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || $markers_in > 0} {
+if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
   # each cell's master and place before the edits
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -92,7 +76,8 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || $markers_in > 0}
 
   remove_fillers
   # the route stage's layers and adjustment, which a new session does not keep
-  routing_adjustments $block $sram
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2-Metal5 0.25
   global_route -start_incremental
   # no repair_design here: on the extracted loads it mended 441 of 1,172 slew and capacitance
   # misses, touched 1,741 nets, and the router then ended the ECO at 1,064 violations where the
@@ -167,10 +152,6 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || $markers_in > 0}
       }
     }
   }
-  # the nets at the input's markers are routed again too
-  dict for {name net} $marker_nets {
-    dict set touched $name $net
-  }
   set destroyed 0
   dict for {name net} $touched {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -180,35 +161,21 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || $markers_in > 0}
       incr destroyed
     }
   }
-  puts "eco: [dict size $touched] nets touched ([dict size $marker_nets] at markers), $destroyed wires removed"
+  puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${eco_tag}_congestion.rpt
 
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $eco_report -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+  detailed_route -output_drc $build/reports/${eco_tag}_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
   puts "eco: [detailed_route_num_drvs] router violations left"
-  # markers left: the router starts again, twice at most (a trial on run K's routed database
-  # ended the first call at 338, runs/r07), and the nets that the markers name lose their wires
-  # and get new guides first, since markers at the mouth of the channel of banks 4 and 5 stood
-  # through the router's own passes in runs F, N and trial 9e (runs/r09)
+  # markers left: the router starts again on its own wires, twice at most (a trial on run K's
+  # routed database ended the first call at 338, runs/r07)
   foreach round {1 2} {
     if {[detailed_route_num_drvs] == 0} break
-    lassign [drc_markers $eco_report $block] count nets
-    global_route -start_incremental
-    set destroyed 0
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $eco_report -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
-    puts "eco: round [expr {$round + 1}], $count markers, $destroyed nets routed again: [detailed_route_num_drvs] router violations left"
+    detailed_route -output_drc $build/reports/${eco_tag}_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+    puts "eco: [detailed_route_num_drvs] router violations left after round [expr {$round + 1}]"
   }
-  set output_report $eco_report
 
   # no antenna round here: after repair_antennas the router refused the ECO's guides as
   # congested (DRT-0352, r06); the nets over the ratio stand in the sign-off's antenna check
@@ -218,11 +185,6 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || $markers_in > 0}
   puts "eco: no repair needed"
 }
 check_antennas -report_file $build/reports/${eco_tag}_antenna.rpt
-
-# the report that holds the output's markers, for the next round
-set file [open $build/$eco_output.drc w]
-puts $file $output_report
-close $file
 
 save_stage $eco_output.odb
 write_def $build/final.def

@@ -46,24 +46,6 @@ proc scaled_wire_rc {{margin 1.0}} {
   set_wire_rc -signal -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale * $margin}]
 }
 
-# the mean resistance and capacitance per um of the clock nets' layers, Metal4 and Metal5, in the
-# platform's setRC.tcl; cts.tcl scales them by flow/scripts/clock_rc.tcl
-proc clock_layer_figures {} {
-  set rc [open $::platform_dir/setRC.tcl]
-  set text [read $rc]
-  close $rc
-  set res 0.0
-  set cap 0.0
-  foreach layer {Metal4 Metal5} {
-    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text - r c]} {
-      error "load: no $layer in setRC.tcl"
-    }
-    set res [expr {$res + $r / 2.0}]
-    set cap [expr {$cap + $c / 2.0}]
-  }
-  list $res $cap
-}
-
 proc open_stage {database} {
   read_db $::build/$database
   read_sdc $::env(SDC_FILE)

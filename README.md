@@ -14,7 +14,9 @@ reads SIGNOFF PASS in func and shift, and `signoff run signoff/tfi.toml
 --release` was run on its build (see Release 1.0). One target that the
 sign-off command does not measure is still missed, clk_core's insertion
 delay in the project's own clock report (2.825 ns against 2.7), and stands
-in `signoff/pending`.
+in `signoff/pending`. Release 1.1, which is to close it, is not made: run
+P (runs/r10) meets it on its routed layout (2.345 ns) but does not route
+clean.
 
 ![routed layout of run M, clock nets drawn](runs/tfi_routed.png)
 
@@ -82,8 +84,11 @@ stop-restart figures), except the clock report:
   attempt, run N (commit bc97304, reverted), read 2.391 ns (skew 0.437 ns)
   on its final layout, but its routing did not finish: 12 router markers,
   Metal5 shorts between bank read buses in the 9 um channel between banks 5
-  and 6 (runs/r09). The target
-  stands in `signoff/pending`.
+  and 6 (runs/r09). A fourth, run P (commits 446ad69 and c102a88,
+  reverted), lowered global route's Metal5 capacity in those channels and
+  read 2.345 ns (skew 0.411 ns) on its routed layout before the ECO, but
+  left router markers at the mouth of the channel of banks 4 and 5 in the
+  west band (287 after the route stage, 60 after the ECO's first router call, 165 after new guides for their nets; runs/r10). The target stands in `signoff/pending`.
 
 `signoff run signoff/tfi.toml --release` on run M's build, at the release
 commit aca3364: **SIGNOFF PASS**, 30 checks passed, record 42 of 42
@@ -139,8 +144,17 @@ bc97304 (flat trees for wide clock gates, a buffer per half strip, root and
 clock mux by the west strip, clock layers calibrated on run L) took clk_core's
 insertion to 2.391 ns on run N's final layout, but left Metal5 shorts in
 the 9 um channel between banks 5 and 6 that neither the route stage nor the
-ECO cleared; they were reverted and wait for a global-route capacity
-reduction in the two 9 um channels (runs/r09).
+ECO cleared (runs/r09). Run P put them back with global route's Metal5
+capacity lowered in the two 9 um channels, and those channels then routed
+clean; but its antenna rounds left 287 markers at the mouth of the channel
+of banks 4 and 5 in the west band, where the address fence leaves the west
+band's cells for those banks 53 um of height beside the strip, and the ECO,
+which now also repairs the route stage's markers with new guides for their
+nets (commit c102a88), took them to 60 and, with new guides for those nets, back up to 165. Both commits are reverted on main, whose
+flow builds Release 1.0's layout (run M). The next attempt moves the
+address fence off the channel mouths (trial W: the mouth's densest bin 101%
+at placement against 117%; its route stage stopped on EST-0104 in the
+repair after global route, not yet understood) (runs/r10).
 
 ## Documents
 
