@@ -115,15 +115,18 @@ Its first round, from its log (``eco.log``)::
   router, first call        60 markers after 10 passes, all at x 300 to 350,
                             y 1,475 to 1,525 um (Metal2 and Metal3 shorts 43,
                             spacing 17)
-  router, second call       the nets at the 60 markers given new wires and
+  router, second call       the 27 nets at the 60 markers given new wires and
                             guides: 383 markers after the first pass, 226,
-                            179, then 165 from the third pass to the eighth
+                            179, 165 from the third pass to the eighth, 88
+                            after the tenth
+  router, third call        the same for the nets at the 88: 268 after its
+                            first pass (not ended when this record was written)
 
-So new guides for the nets at the markers made the spot worse (60 to 165),
+So new guides for the nets at the markers made the spot worse (60 to 88),
 not better: the markers come from the crowding of cells and pins at the
 mouth, which the router cannot route round with any guide. When this record
-was written the second call's last passes, the third call and the ECO's
-second round had not ended; the sign-off of run P has not run. Run P is
+was written the third call and the ECO's second round had not ended; the
+sign-off of run P has not run. Run P is
 not signed off and Release 1.1 is not made. Commits 446ad69 and c102a88 are
 reverted on main, so that main's flow builds Release 1.0's layout (run M)
 again.
@@ -176,7 +179,7 @@ committed.
   judged at detailed routing and the antenna rounds before any ECO, with
   the ECO of c102a88 only if the route stage leaves a few markers.
 - c102a88's new guides for the nets at the markers made run P's spot worse
-  (60 to 165 markers): keep the ECO's marker trigger, and drop that step or
+  (60 to 88 markers after ten passes): keep the ECO's marker trigger, and drop that step or
   limit it to markers that are not in a crowded bin.
 - The route stage and the ECO's copies of the Metal5 channel adjustment
   (route.tcl and routing.tcl) are to be merged.
