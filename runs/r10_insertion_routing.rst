@@ -120,13 +120,16 @@ Its first round, from its log (``eco.log``)::
                             179, 165 from the third pass to the eighth, 88
                             after the tenth
   router, third call        the same for the nets at the 88: 268 after its
-                            first pass (not ended when this record was written)
+                            first pass, 117 after the tenth
 
-So new guides for the nets at the markers made the spot worse (60 to 88),
-not better: the markers come from the crowding of cells and pins at the
-mouth, which the router cannot route round with any guide. When this record
-was written the third call and the ECO's second round had not ended; the
-sign-off of run P has not run. Run P is
+The second round (``eco2.log``) read setup +0.074 ns, hold +0.033 ns and
+1 slew or capacitance pin on the first round's extraction, and started
+from 117 markers on 42 signal nets (46 nets touched, 9 diodes): 205 after
+its router's first pass. So new guides for the nets at the markers made
+the spot worse (60 to 88, then 117), not better: the markers come from the
+crowding of cells and pins at the mouth, which the router cannot route
+round with any guide. When this record was written the ECO's second round
+had not ended; the sign-off of run P has not run. Run P is
 not signed off and Release 1.1 is not made. Commits 446ad69 and c102a88 are
 reverted on main, so that main's flow builds Release 1.0's layout (run M)
 again.
@@ -179,7 +182,7 @@ committed.
   judged at detailed routing and the antenna rounds before any ECO, with
   the ECO of c102a88 only if the route stage leaves a few markers.
 - c102a88's new guides for the nets at the markers made run P's spot worse
-  (60 to 88 markers after ten passes): keep the ECO's marker trigger, and drop that step or
+  (60 to 88, then 117 markers): keep the ECO's marker trigger, and drop that step or
   limit it to markers that are not in a crowded bin.
 - The route stage and the ECO's copies of the Metal5 channel adjustment
   (route.tcl and routing.tcl) are to be merged.

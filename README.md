@@ -88,7 +88,7 @@ stop-restart figures), except the clock report:
   reverted), lowered global route's Metal5 capacity in those channels and
   read 2.345 ns (skew 0.411 ns) on its routed layout before the ECO, but
   left router markers at the mouth of the channel of banks 4 and 5 in the
-  west band (287 after the route stage, 60 after the ECO's first router call, 88 after new guides for their nets; runs/r10). The target stands in `signoff/pending`.
+  west band (287 after the route stage, 60 after the ECO's first router call, 88 and 117 after new guides for their nets; runs/r10). The target stands in `signoff/pending`.
 
 `signoff run signoff/tfi.toml --release` on run M's build, at the release
 commit aca3364: **SIGNOFF PASS**, 30 checks passed, record 42 of 42
@@ -150,7 +150,7 @@ clean; but its antenna rounds left 287 markers at the mouth of the channel
 of banks 4 and 5 in the west band, where the address fence leaves the west
 band's cells for those banks 53 um of height beside the strip, and the ECO,
 which now also repairs the route stage's markers with new guides for their
-nets (commit c102a88), took them to 60 and, with new guides for those nets, back up to 88. Both commits are reverted on main, whose
+nets (commit c102a88), took them to 60 and, with new guides for those nets, back up to 88 and 117. Both commits are reverted on main, whose
 flow builds Release 1.0's layout (run M). The next attempt moves the
 address fence off the channel mouths (trial W: the mouth's densest bin 101%
 at placement against 117%; its route stage stopped on EST-0104 in the
