@@ -347,6 +347,7 @@ module tfi (
   logic       fill_cut;
   logic       fill_error;
   logic       fill_active;
+  logic       fill_open_buffer;
   logic       pass_start;
   logic       pass_code;
   logic       pass_buffer;
@@ -354,7 +355,6 @@ module tfi (
   logic       read_start;
   logic       read_buffer;
   logic [7:0] read_tag;
-  logic       read_last;
   logic       readout_active;
 
   tfi_core #(
@@ -375,6 +375,7 @@ module tfi (
     .fill_cut       (fill_cut),
     .fill_error     (fill_error),
     .fill_active    (fill_active),
+    .fill_open_buffer (fill_open_buffer),
     .pass_start     (pass_start),
     .pass_code      (pass_code),
     .pass_buffer    (pass_buffer),
@@ -382,7 +383,6 @@ module tfi (
     .read_start     (read_start),
     .read_buffer    (read_buffer),
     .read_tag       (read_tag),
-    .read_last      (read_last),
     .readout_active (readout_active),
     .ch_hold        (ch_hold_at_core),
     .head_push      (head_push),
@@ -411,6 +411,7 @@ module tfi (
     .fill_enable        (fill_enable),
     .fill_buffer        (fill_buffer),
     .fill_start         (fill_start),
+    .fill_open_buffer   (fill_open_buffer),
     .fill_tag           (fill_tag),
     .fill_done          (fill_done),
     .fill_cut           (fill_cut),
@@ -421,10 +422,11 @@ module tfi (
     .read_start         (read_start),
     .read_buffer        (read_buffer),
     .read_tag           (read_tag),
-    .read_last          (read_last),
     .host_hold          (host_hold_at_core),
     .host_clear         (host_clear_at_core),
     .ch_hold            (ch_hold_at_core),
+    .ch_peer_reset      (ch_acknowledge_at_core),
+    .ch_side_clear      (ch_acknowledge_at_ch),
     .control_enable     (control_enable),
     .report_toggle      (report_toggle),
     .report_msg         (report_msg),

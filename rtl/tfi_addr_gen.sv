@@ -29,7 +29,7 @@ module tfi_addr_gen (
   input  logic             read_buffer,
   input  logic             ch_hold,
   input  logic [3:0]       credit_return,
-  output logic             read_last,
+  output logic [3:0]       read_head_buffer,
   output logic             readout_issue,
   output logic [1:0]       readout_issue_head,
   output logic             readout_busy,
@@ -50,89 +50,112 @@ module tfi_addr_gen (
     bank_select = 8'b1 << index;
   endfunction
 
-  // readout: half, row, word and head form one counter in readout order
-  logic        ro_active;
-  logic        ro_buffer;
-  logic [10:0] ro_count;
-  logic [10:0] ro_count_next;
-  logic [7:0]  ro_bank;
-  logic [1:0]  credit [4];
-  logic [3:0]  credit_ok;
-  logic        ro_request;
-  logic        ro_grant;
-  logic        ro_final;
-  logic        ro_flight2;
-  logic        ro_flight3;
-  logic [1:0]  ro_head;
-  logic [2:0]  ro_track;
-  logic [4:0]  ro_row;
-  logic [8:0]  ro_address;
+  // readout: each head walks half, row and word of its own frames, oldest first
+  logic [3:0]      current_valid;
+  logic [3:0]      current_buffer;
+  logic [3:0]      next_valid;
+  logic [3:0]      next_buffer;
+  logic [3:0][8:0] position;
+  logic [1:0]      credit [4];
+  logic            ro_request;
+  logic [1:0]      ro_head;
+  logic [7:0]      ro_bank;
+  logic [8:0]      ro_address;
+  logic            ro_grant;
+  logic            ro_flight2;
+  logic            ro_flight3;
 
-  assign ro_head = ro_count[1:0];
-  assign ro_row = ro_count[9:5];
-  assign ro_track = {ro_count[10], ro_head};
-  assign ro_address = {ro_buffer, ro_track, ro_row};
-  assign ro_final = &ro_count;
-  assign ro_count_next = ro_count + 11'd1;
+  // next state of every head, from which the next read is set up a cycle ahead
+  logic [3:0]      head_grant;
+  logic [3:0]      head_final;
+  logic [3:0]      current_valid_next;
+  logic [3:0]      current_buffer_next;
+  logic [3:0]      next_valid_next;
+  logic [3:0]      next_buffer_next;
+  logic [3:0][8:0] position_next;
+  logic [1:0]      credit_next [4];
+  logic [3:0]      eligible;
+  logic [1:0]      head_pick;
+  logic [8:0]      pick_position;
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
-      credit_ok[h] = |credit[h];
+      head_grant[h] = ro_grant && ro_head == 2'(h);
+      head_final[h] = head_grant[h] && (&position[h]);
+      position_next[h] = head_grant[h] ? position[h] + 9'd1 : position[h];
+
+      // a head that has read its last word moves on to the frame queued behind it
+      current_valid_next[h] = head_final[h] ? next_valid[h] : current_valid[h];
+      current_buffer_next[h] = head_final[h] ? next_buffer[h] : current_buffer[h];
+      next_valid_next[h] = next_valid[h] & ~head_final[h];
+      next_buffer_next[h] = next_buffer[h];
+      if (read_start) begin
+        if (!current_valid_next[h]) begin
+          current_valid_next[h] = 1'b1;
+          current_buffer_next[h] = read_buffer;
+        end else begin
+          next_valid_next[h] = 1'b1;
+          next_buffer_next[h] = read_buffer;
+        end
+      end
+
+      credit_next[h] = credit[h] + {1'b0, credit_return[h]} - {1'b0, head_grant[h]};
+      eligible[h] = current_valid_next[h] && credit_next[h] != 2'd0;
     end
   end
 
-  // ch_hold stays out of the request so that it does not join the arbitration
-  // loop, and tfi_readout drops a read granted in the cycle the hold rises
-  assign ro_request = ro_active & credit_ok[ro_head];
+  // the heads take turns, a read slot each every fourth cycle
+  assign head_pick = ro_head + 2'd1;
+  assign pick_position = position_next[head_pick];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ro_active <= 1'b0;
-      ro_buffer <= 1'b0;
-      ro_count <= '0;
-      ro_bank <= 8'h01;
-    end else if (ch_hold) begin
-      ro_active <= 1'b0;
-      ro_count <= '0;
-      ro_bank <= 8'h01;
-    end else if (read_start) begin
-      ro_active <= 1'b1;
-      ro_buffer <= read_buffer;
-      ro_count <= '0;
-      ro_bank <= 8'h01;
-    end else if (ro_grant) begin
-      ro_active <= ~ro_final;
-      ro_count <= ro_count_next;
-      ro_bank <= bank_select({ro_count_next[10], ro_count_next[1:0]}, ro_count_next[7:5], ro_count_next[4:2]);
-    end
-  end
-
-  // credits, one per free word slot of each head
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      current_valid <= '0;
+      current_buffer <= '0;
+      next_valid <= '0;
+      next_buffer <= '0;
+      position <= '0;
       for (int h = 0; h < 4; h++) begin
         credit[h] <= 2'd2;
       end
+      ro_request <= 1'b0;
+      ro_head <= 2'd0;
+      ro_bank <= 8'h00;
+      ro_address <= '0;
     end else if (ch_hold) begin
+      current_valid <= '0;
+      next_valid <= '0;
+      position <= '0;
       for (int h = 0; h < 4; h++) begin
         credit[h] <= 2'd2;
       end
+      ro_request <= 1'b0;
+      ro_bank <= 8'h00;
     end else begin
+      current_valid <= current_valid_next;
+      current_buffer <= current_buffer_next;
+      next_valid <= next_valid_next;
+      next_buffer <= next_buffer_next;
+      position <= position_next;
       for (int h = 0; h < 4; h++) begin
-        credit[h] <= credit[h] + {1'b0, credit_return[h]} - {1'b0, ro_grant && ro_head == 2'(h)};
+        credit[h] <= credit_next[h];
       end
+      ro_request <= eligible[head_pick];
+      ro_head <= head_pick;
+      ro_bank <= eligible[head_pick] ? bank_select({pick_position[8], head_pick}, pick_position[5:3], pick_position[2:0]) : 8'h00;
+      ro_address <= {current_buffer_next[head_pick], pick_position[8], head_pick, pick_position[7:3]};
     end
   end
 
+  assign read_head_buffer = current_buffer;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_last <= 1'b0;
       readout_issue <= 1'b0;
       readout_issue_head <= 2'd0;
       ro_flight2 <= 1'b0;
       ro_flight3 <= 1'b0;
     end else begin
-      read_last <= ro_grant & ro_final;
       readout_issue <= ro_grant;
       readout_issue_head <= ro_head;
       ro_flight2 <= readout_issue;
@@ -140,7 +163,7 @@ module tfi_addr_gen (
     end
   end
 
-  assign readout_busy = ro_active | readout_issue | ro_flight2 | ro_flight3;
+  assign readout_busy = (|current_valid) | readout_issue | ro_flight2 | ro_flight3;
 
   // pass read: c3 walks tracks inside (row, word), c2 walks rows inside (track, word)
   logic       pr_active;
@@ -324,7 +347,7 @@ module tfi_addr_gen (
   logic [7:0] pr_win;
   logic [7:0] fw_win;
 
-  assign ro_hit = ro_bank & {8{ro_request}};
+  assign ro_hit = ro_bank;
   assign pw_hit = pw_bank & {8{pw_valid}};
   assign pr_hit = pr_bank & {8{pr_request}};
   assign fw_hit = fw_bank & {8{fill_valid}};
@@ -333,6 +356,8 @@ module tfi_addr_gen (
   assign pr_win = pr_hit & ~ro_hit & ~pw_hit;
   assign fw_win = fw_hit & ~ro_hit & ~pw_hit & ~pr_hit;
 
+  // the readout request is registered and always wins its bank. ch_hold stays out of
+  // it, and tfi_readout drops a read granted in the cycle the hold rises
   assign ro_grant = ro_request;
   assign pw_grant = |pw_win;
   assign pass_write_advance = pw_grant;

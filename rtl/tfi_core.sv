@@ -20,6 +20,7 @@ module tfi_core #(
   output logic        fill_cut,
   output logic        fill_error,
   output logic        fill_active,
+  output logic        fill_open_buffer,
 
   // pass control
   input  logic        pass_start,
@@ -31,7 +32,6 @@ module tfi_core #(
   input  logic        read_start,
   input  logic        read_buffer,
   input  logic [7:0]  read_tag,
-  output logic        read_last,
   output logic        readout_active,
   input  logic        ch_hold,
 
@@ -101,6 +101,7 @@ module tfi_core #(
   logic             pass_issue_last;
   logic             pass_write_advance;
   logic [3:0]       credit_return;
+  logic [3:0]       read_head_buffer;
   logic             readout_issue;
   logic [1:0]       readout_issue_head;
   logic             readout_busy;
@@ -141,7 +142,7 @@ module tfi_core #(
     .read_buffer        (read_buffer),
     .ch_hold            (ch_hold_west),
     .credit_return      (credit_return),
-    .read_last          (read_last),
+    .read_head_buffer   (read_head_buffer),
     .readout_issue      (readout_issue),
     .readout_issue_head (readout_issue_head),
     .readout_busy       (readout_busy),
@@ -193,7 +194,7 @@ module tfi_core #(
   );
 
   // readout word slots
-  logic [7:0]       frame_tag;
+  logic [3:0][7:0]  frame_tag;
   logic [3:0]       slot_valid;
   logic [3:0][63:0] slot_word;
   logic [3:0]       take;
@@ -205,7 +206,9 @@ module tfi_core #(
     .scan_en           (scan_en),
     .ch_hold           (ch_hold_east),
     .read_start        (read_start),
+    .read_buffer       (read_buffer),
     .read_tag          (read_tag),
+    .read_head_buffer  (read_head_buffer),
     .frame_tag         (frame_tag),
     .issue             (readout_issue),
     .issue_head        (readout_issue_head),
@@ -228,7 +231,7 @@ module tfi_core #(
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .ch_hold    (ch_hold_east),
-      .frame_tag  (frame_tag),
+      .frame_tag  (frame_tag[h]),
       .slot_valid (slot_valid[h]),
       .slot_word  (slot_word[h]),
       .take       (take[h]),
@@ -239,6 +242,7 @@ module tfi_core #(
     );
   end
 
+  assign fill_open_buffer = fill_buffer_q;
   assign readout_active = readout_busy | east_busy;
 
 endmodule

@@ -7,6 +7,7 @@ module tfi_frame_ctrl (
   output logic        fill_enable,
   output logic        fill_buffer,
   input  logic        fill_start,
+  input  logic        fill_open_buffer,
   input  logic [7:0]  fill_tag,
   input  logic        fill_done,
   input  logic        fill_cut,
@@ -21,12 +22,13 @@ module tfi_frame_ctrl (
   output logic        read_start,
   output logic        read_buffer,
   output logic [7:0]  read_tag,
-  input  logic        read_last,
 
   // crossings
   input  logic        host_hold,
   input  logic        host_clear,
   input  logic        ch_hold,
+  input  logic        ch_peer_reset,
+  input  logic        ch_side_clear,
   input  logic        control_enable,
 
   // frame reports
@@ -65,8 +67,8 @@ module tfi_frame_ctrl (
   logic [7:0]    tag [2];
   logic [15:0]   phase_count [2];
   logic [3:0]    drained [2];
+  logic [1:0]    read_open;
   logic          older;
-  logic          reading;
 
   logic [1:0] is_free;
   logic [1:0] is_wait;
@@ -101,11 +103,19 @@ module tfi_frame_ctrl (
   assign c3_done = pass_done && (state[pass_buffer] == C3);
   assign c2_done = pass_done && (state[pass_buffer] == C2);
 
+  // a frame that was in readout when the core was reset stays open until the channel
+  // side acknowledges the reset, after which it sends no drain mark, and is reported
+  // good if every head drained it
+  logic [1:0] orphan;
+  logic       orphan_ready;
+
+  assign orphan = read_open & ~is_read;
+
   // readout start, oldest full frame first
   logic read_go;
   logic read_pick;
 
-  assign read_go = !ch_hold && (!reading || read_last) && (is_full != 2'b00);
+  assign read_go = !ch_hold && (is_full != 2'b00) && (orphan == 2'b00);
   assign read_pick = is_full[older] ? older : !older;
 
   // channel mark receivers
@@ -117,7 +127,7 @@ module tfi_frame_ctrl (
 
   tfi_sync #(.WIDTH(4)) u_drain_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (queue_rst_n),
     .d     (drain_toggle),
     .q     (drain_sync)
   );
@@ -129,50 +139,73 @@ module tfi_frame_ctrl (
     .q     (underrun_sync)
   );
 
-  // the seen flops follow their toggles while the crossing holds, so no event comes from a clear
+  // the drain receiver keeps the records' reset, so that a core reset loses no mark in
+  // flight. the channel side clears its toggles a clk_ch cycle after its acknowledge
+  // rises, so marks are taken only before that acknowledge arrives here
+  logic side_clear_sync;
+  logic side_clear_seen;
+
+  tfi_sync u_side_clear_sync (
+    .clk   (clk),
+    .rst_n (queue_rst_n),
+    .d     (ch_side_clear),
+    .q     (side_clear_sync)
+  );
+
+  always_ff @(posedge clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      drain_seen <= '0;
+      side_clear_seen <= 1'b0;
+    end else begin
+      drain_seen <= drain_sync;
+      side_clear_seen <= side_clear_sync;
+    end
+  end
+
+  assign orphan_ready = side_clear_seen || !ch_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_seen <= '0;
       underrun_seen <= '0;
       underrun <= '0;
     end else begin
-      drain_seen <= drain_sync;
       underrun_seen <= underrun_sync;
       underrun <= (underrun_sync ^ underrun_seen) & {4{!ch_hold}};
     end
   end
 
   // a drain mark that left clk_ch before a channel reset can arrive up to two cycles
-  // after the hold, so frames in readout are cut only three cycles into the hold.
-  // the channel side clears its toggles later than that, so no clear reads as a drain
-  logic [1:0] ch_hold_age;
+  // after the hold, so frames in readout are cut only two cycles after this side
+  // acknowledges that reset. the channel side clears its toggles later than that, so
+  // no clear reads as a drain
+  logic [1:0] ch_reset_age;
   logic       ch_closed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ch_hold_age <= '0;
-    end else if (!ch_hold) begin
-      ch_hold_age <= '0;
+      ch_reset_age <= '0;
+    end else if (!ch_peer_reset) begin
+      ch_reset_age <= '0;
     end else if (!ch_closed) begin
-      ch_hold_age <= ch_hold_age + 2'd1;
+      ch_reset_age <= ch_reset_age + 2'd1;
     end
   end
 
-  assign ch_closed = ch_hold_age == 2'd3;
-  assign drain_event = (drain_sync ^ drain_seen) & {4{!ch_closed}};
+  assign ch_closed = ch_reset_age == 2'd2;
+  assign drain_event = (drain_sync ^ drain_seen) & {4{!ch_closed && !side_clear_sync}};
 
   // drains go to the older frame in readout until that head has drained it
   logic [3:0] older_open;
   logic [3:0] drain_mark [2];
 
-  assign older_open = {4{is_read[older]}} & ~drained[older];
+  assign older_open = {4{read_open[older]}} & ~drained[older];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (1'(b) == older) begin
-        drain_mark[b] = drain_event & {4{is_read[b]}} & ~drained[b];
+        drain_mark[b] = drain_event & {4{read_open[b]}} & ~drained[b];
       end else begin
-        drain_mark[b] = drain_event & {4{is_read[b]}} & ~drained[b] & ~older_open;
+        drain_mark[b] = drain_event & {4{read_open[b]}} & ~drained[b] & ~older_open;
       end
     end
   end
@@ -194,28 +227,69 @@ module tfi_frame_ctrl (
     end
   end
 
-  assign release_want = is_cut | (is_read & is_drained) | (is_read & {2{ch_closed}} & ~requeue);
+  logic [1:0] orphan_good;
+  logic [1:0] orphan_drop;
+  logic [1:0] read_close;
+
+  assign orphan_good = orphan & is_drained & {2{orphan_ready}};
+  assign orphan_drop = orphan & ~is_drained & {2{orphan_ready}};
+
+  assign release_want = is_cut | (is_read & is_drained) | (is_read & {2{ch_closed}} & ~requeue) | orphan_good;
   assign release_go = (release_want != 2'b00) && !queue_count[2];
   assign release_pick = release_want[older] ? older : !older;
-  assign release_cut = !(is_read[release_pick] && is_drained[release_pick]);
+  assign release_cut = !(read_open[release_pick] && is_drained[release_pick]);
+
+  // orphans that some head had not drained are left to the resync, which reports them cut
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_close[b] = requeue[b] | orphan_drop[b] | (release_go && (release_pick == 1'(b)));
+    end
+  end
+
+  // readout records, kept across a core reset
+  always_ff @(posedge clk or negedge queue_rst_n) begin
+    if (!queue_rst_n) begin
+      older <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        tag[b] <= '0;
+        drained[b] <= '0;
+        read_open[b] <= 1'b0;
+      end
+    end else begin
+      if (fill_start) begin
+        older <= !fill_open_buffer;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (is_free[b] && fill_start && (fill_open_buffer == 1'(b))) begin
+          tag[b] <= fill_tag;
+        end
+        if (is_full[b] && read_go && (read_pick == 1'(b))) begin
+          drained[b] <= '0;
+          read_open[b] <= 1'b1;
+        end else begin
+          drained[b] <= drained[b] | drain_mark[b];
+          if (read_close[b]) begin
+            read_open[b] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   // buffer states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
         state[b] <= FREE;
-        tag[b] <= '0;
         phase_count[b] <= '0;
-        drained[b] <= '0;
       end
     end else begin
       for (int b = 0; b < 2; b++) begin
         phase_count[b] <= phase_count[b] + 16'd1;
         case (state[b])
           FREE: begin
-            if (fill_start && (fill_buffer == 1'(b))) begin
+            if (fill_start && (fill_open_buffer == 1'(b))) begin
               state[b] <= FILL;
-              tag[b] <= fill_tag;
               phase_count[b] <= 16'd1;
             end
           end
@@ -244,11 +318,9 @@ module tfi_frame_ctrl (
           FULL: begin
             if (read_go && (read_pick == 1'(b))) begin
               state[b] <= READ;
-              drained[b] <= '0;
             end
           end
           READ: begin
-            drained[b] <= drained[b] | drain_mark[b];
             if (requeue[b]) begin
               state[b] <= FULL;
             end else if (release_go && (release_pick == 1'(b))) begin
@@ -268,8 +340,6 @@ module tfi_frame_ctrl (
   // control outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= 1'b0;
-      reading <= 1'b0;
       fill_enable <= 1'b0;
       fill_buffer <= 1'b0;
       pass_start <= 1'b0;
@@ -283,10 +353,7 @@ module tfi_frame_ctrl (
       phase_cycles <= '0;
       phase_cycles_valid <= 1'b0;
     end else begin
-      if (fill_start) begin
-        older <= !fill_buffer;
-      end
-      fill_enable <= control_enable && !host_hold && (is_free != 2'b00);
+      fill_enable <= control_enable && !host_hold && (is_free != 2'b00) && (orphan == 2'b00);
       fill_buffer <= !is_free[0];
 
       pass_start <= pass_go || c3_done;
@@ -297,13 +364,6 @@ module tfi_frame_ctrl (
         pass_code <= 1'b1;
       end
 
-      if (ch_hold) begin
-        reading <= 1'b0;
-      end else if (read_go) begin
-        reading <= 1'b1;
-      end else if (read_last) begin
-        reading <= 1'b0;
-      end
       read_start <= read_go;
       if (read_go) begin
         read_buffer <= read_pick;
@@ -376,7 +436,7 @@ module tfi_frame_ctrl (
   assign hold_pick = !hold_valid[0];
   assign send_result = report_idle && (queue_count != 3'd0);
   assign send_hold = report_idle && (queue_count == 3'd0) && (hold_valid != 2'b00);
-  assign send_end = report_idle && (queue_count == 3'd0) && (hold_valid == 2'b00) && end_pending;
+  assign send_end = report_idle && (queue_count == 3'd0) && (hold_valid == 2'b00) && (orphan == 2'b00) && end_pending;
   assign send = send_result || send_hold || send_end;
 
   always_comb begin

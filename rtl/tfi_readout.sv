@@ -5,8 +5,10 @@ module tfi_readout (
   input  logic             ch_hold,
 
   input  logic             read_start,
+  input  logic             read_buffer,
   input  logic [7:0]       read_tag,
-  output logic [7:0]       frame_tag,
+  input  logic [3:0]       read_head_buffer,
+  output logic [3:0][7:0]  frame_tag,
 
   input  logic             issue,
   input  logic [1:0]       issue_head,
@@ -22,11 +24,21 @@ module tfi_readout (
   output logic             busy
 );
 
+  // tags of the frames in readout, and of the frame each head reads
+  logic [7:0] buffer_tag [2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      buffer_tag[0] <= '0;
+      buffer_tag[1] <= '0;
       frame_tag <= '0;
-    end else if (read_start) begin
-      frame_tag <= read_tag;
+    end else begin
+      if (read_start) begin
+        buffer_tag[read_buffer] <= read_tag;
+      end
+      for (int h = 0; h < 4; h++) begin
+        frame_tag[h] <= buffer_tag[read_head_buffer[h]];
+      end
     end
   end
 
