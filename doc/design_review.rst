@@ -32,8 +32,8 @@ First review
      - A readout request in the east band crossed the macro column to a west
        arbiter and back (about 2.3 mm) inside one cycle.
      - costs a milestone
-     - Every requester's address register, the readout's head order and the
-       grants sit in tfi_addr_gen; the east band returns credits one cycle
+     - Every requester's address register, the readout's choice of head and
+       the grants sit in tfi_addr_gen; the east band returns credits one cycle
        late. The longest one-cycle path is about 1.7 mm.
      - placed timing at slow with the arbitration path reported
        (runs/r03, +1.897 ns)
@@ -42,8 +42,8 @@ First review
        bit mask clobbers the other half; fill and passes take 82% of the
        frame.
      - breaks function at 4 lanes
-     - tfi_sram drives A_BM as eight byte enables. LANES is 8, which takes
-       48% of the frame.
+     - tfi_sram drives A_BM as eight byte enables. LANES is 8, which keeps
+       fill and both passes within 85% of the frame.
      - bench run ``workload`` prints FIGURE phase_cycles
    * - O4
      - Choosing LANES nearest 31,000 cells can pick 16 lanes that throughput
@@ -77,8 +77,8 @@ First review
        frame and reported the old one good.
      - breaks function
      - A buffer is released only when its frame has drained from every head.
-       A channel reset cuts every frame with a symbol between the store and
-       the pins, and readout resumes at the next frame's first block.
+       A channel reset cuts the frames that :doc:`interface`, section
+       "Resets", names, and readout resumes at a frame's first block.
      - bench run ``reset_ch`` (reset about 30 symbols before a frame's last
        symbol)
    * - E4

@@ -303,8 +303,7 @@ runs from its pin along the centre channel to its multiplexer and from there
 on a trunk of sg13g2_buf_16 stages to the taps (:doc:`specification`, section
 "Clock distribution"). clk_host, clk_ch and clk_reg start at their
 multiplexers in the south band. In shift, clk_test reaches every domain
-through the same multiplexers. The chip's tree balances its own registers on
-each interface against the mean arrival of the block's domain in the table.
+through the same multiplexers.
 
 .. list-table:: Clock arrival at the sinks (ns from the clock pin), runs L and M
    :header-rows: 1
@@ -314,6 +313,7 @@ each interface against the mean arrival of the block's domain in the table.
      - corner
      - earliest
      - register mean
+     - register mean without derate
      - latest
      - SRAM clock pins
    * - clk_core
@@ -321,6 +321,7 @@ each interface against the mean arrival of the block's domain in the table.
      - slow
      - 2.304
      - 2.577
+     - 2.454
      - 2.825
      - 2.304 to 2.720
    * - clk_core
@@ -328,6 +329,7 @@ each interface against the mean arrival of the block's domain in the table.
      - fast
      - 1.026
      - 1.163
+     - 1.108
      - 1.265
      - 1.026 to 1.265
    * - clk_host
@@ -335,6 +337,7 @@ each interface against the mean arrival of the block's domain in the table.
      - slow
      - 1.594
      - 1.733
+     - 1.650
      - 1.784
      -
    * - clk_host
@@ -342,6 +345,7 @@ each interface against the mean arrival of the block's domain in the table.
      - fast
      - 0.667
      - 0.728
+     - 0.693
      - 0.756
      -
    * - clk_ch
@@ -349,6 +353,7 @@ each interface against the mean arrival of the block's domain in the table.
      - slow
      - 1.143
      - 1.159
+     - 1.104
      - 1.196
      -
    * - clk_ch
@@ -356,6 +361,7 @@ each interface against the mean arrival of the block's domain in the table.
      - fast
      - 0.488
      - 0.495
+     - 0.471
      - 0.509
      -
    * - clk_reg
@@ -363,6 +369,7 @@ each interface against the mean arrival of the block's domain in the table.
      - slow
      - 0.762
      - 0.784
+     - 0.747
      - 0.801
      -
    * - clk_reg
@@ -370,6 +377,7 @@ each interface against the mean arrival of the block's domain in the table.
      - fast
      - 0.316
      - 0.330
+     - 0.314
      - 0.343
      -
 
@@ -381,10 +389,14 @@ for each corner with the func SDC read after the tree, that corner's Liberty
 only (standard cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at
 slow 1.08 V 125 C or fast 1.32 V -55 C) and the flow's extraction at that
 corner's RC (slow with maximum RC, fast with minimum RC, as sign-off's). A
-sink's figure is its late arrival without derate. Registers are the clock
-pins that OpenSTA's all_registers gives for the domain (flip-flops and the
-lockup latches), and the mean leaves the SRAMs out. The chip's tree balances
-each interface against the register mean of its domain at the corner in use.
+sink's figure is its late arrival, which includes the func SDC's 5% late
+derate. Registers are the clock pins that OpenSTA's all_registers gives for
+the domain (flip-flops and the lockup latches), and the mean leaves the SRAMs
+out. The derates of 0.95 and 1.05 scale every delay of a tree alike, so a
+sink's latency midway between early and late is its late arrival divided by
+1.05. The column without derate is the register mean divided by 1.05, and the
+port budgets count from it (section "Port timing"). The chip's tree balances
+each interface against that figure of its domain at the corner in use.
 
 Clock nets are routed on Metal4 and Metal5 only (doc/specification.rst,
 Floorplan). clk_core's latest sink at slow, 2.825 ns, is over the block's
@@ -398,14 +410,15 @@ Port timing
 Every interface budget in the SDC counts from the mean clock arrival of its
 domain inside the block, not from the clock pin. Each set_input_delay and
 set_output_delay names as its reference pin the register clock pin whose
-arrival is nearest the mean of the domain's registers at the corner in use.
-Both SDC files get that pin from ``at_mean_arrival`` in the sign-off helper
-that they source (/opt/signoff/sdc.tcl), and the mean leaves out the macros
-and clock gates. A host input delay of 6.5 ns therefore counts from the
-clk_host edge at the block's mean host register, which comes 1.733 ns after
-the edge at the clk_host pin at slow in run L (the clock report's mean). When the chip clocks its own
-registers on an interface at the block's mean arrival, the budgets hold as
-written.
+latency, taken midway between early and late, is nearest the mean of those
+latencies over the domain's registers at the corner in use. Both SDC files
+get that pin from ``at_mean_arrival`` in the sign-off helper that they source
+(/opt/signoff/sdc.tcl), and the mean leaves out the macros and clock gates. A
+host input delay of 6.5 ns therefore counts from the clk_host edge at the
+block's mean host register, which comes about 1.650 ns after the edge at the
+clk_host pin at slow in run L (the clock report's 1.733 ns divided by 1.05).
+When the chip clocks its own registers on an interface at the block's mean
+arrival without derate, the budgets hold as written.
 
 Sign-off holds each port register within 0.5 ns of its domain's mean on
 clk_core and clk_host, 0.6 ns on clk_ch and 1.2 ns on clk_reg; the

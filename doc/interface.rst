@@ -169,8 +169,10 @@ w = i mod 8 of that row, so fill steps along a row, then down the rows of a
 track, then across tracks 0 to 5.
 
 The buffer manager must not reuse a tag until the frame that carried it has
-been reported. At most four frames can be accepted and not yet reported, and
-host_ready stays low while a fifth first word could not be recorded.
+been reported. After rst_core_n and rst_host_n low together every tag is free.
+At most four frames can be accepted and not yet reported. host_ready is low
+while four are, so the second word of the fourth frame also waits for a
+report. While three are, host_ready is high at most every other cycle.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -191,8 +193,9 @@ Protocol errors
    * - a word whose tag differs from its frame's
      - the frame is cut and later words are dropped up to the next host_first
 
-Each case increments PROTOCOL_ERRORS and sets IRQ_STATUS.error. A cut frame
-gets one report with host_done_cut high, like a frame cut by a reset.
+Each case increments PROTOCOL_ERRORS and sets IRQ_STATUS.error. A word that
+meets several cases counts once. A cut frame gets one report with
+host_done_cut high, like a frame cut by a reset.
 
 Frame reports
 ~~~~~~~~~~~~~
@@ -215,22 +218,29 @@ of a track, which is also a block start. While ch_valid[h] is low the symbol
 and markers are 0.
 
 Head h sends track h and then track h + 4 of each frame, rows 0 to 31 of each,
-one sync block a row. Frames follow each other with no gap while the store
-holds the next frame, so a head sends 4,864 symbols a frame in 4,864 clk_ch
-cycles.
+one sync block a row. The readout of each head runs on its own. A head whose
+gate is high sends one symbol a clk_ch cycle while its frame is in the store.
+Its readout starts the next frame as soon as that frame is complete in the
+store and the head has room for it, which can be before the other heads finish
+the frame before. Frames follow each other on a head with no gap while the
+store holds the next frame, and a head sends 4,864 symbols a frame in 4,864
+clk_ch cycles. A head that has no next frame in the store waits between
+frames. The heads can drift apart by as much as the two store buffers hold.
 
 ch_gate[h] is a symbol enable. It is sampled into a register at each rising
 edge of clk_ch. A head presents a new symbol at edge n + 1 only if ch_gate[h]
 was high at edge n, so the channel receives at most one more valid symbol
-after the edge at which it samples ch_gate low. Lowering the gate pauses the
-stream: no symbol is lost or repeated, a block resumes where it stopped, and
-the frame is neither cut nor delayed in its report beyond the pause.
+after the edge at which it samples ch_gate low. Lowering the gate pauses that
+head's stream and no other: no symbol is lost or repeated, a block resumes
+where it stopped, and the frame is neither cut nor delayed in its report
+beyond the pause.
 
 A head underruns when its gate is high inside a frame (from the frame's first
 track start to its last symbol) and no symbol is ready. ch_valid[h] is then
 low for that cycle, the stream resumes unchanged, STATUS.underrun[h] and
-IRQ_STATUS.underrun are set, and the frame is not cut. In normal operation no
-underrun occurs.
+IRQ_STATUS.underrun are set, and the frame is not cut. A head that waits
+between frames does not underrun. With clk_core at 115 MHz and clk_ch at no
+more than 50 MHz no head underruns, whatever the gates do.
 
 A frame has drained from head h at the clk_ch edge at which the write channel
 samples its last symbol for that head.
@@ -244,7 +254,14 @@ sees reg_ack high. The block performs the access in clk_core, then raises
 reg_ack with reg_rdata valid after a read. The microcontroller lowers reg_req
 and the block lowers reg_ack, after which the next access may start. A write
 to a read-only register or an address with no register is ignored, and reads
-of such an address return 0. An access takes about five clk_reg cycles.
+of such an address return 0. Bits that the table does not name read 0, and
+writes to them are ignored.
+
+With clk_core at 115 MHz and clk_reg at no more than 25 MHz, reg_ack rises at
+the fourth clk_reg edge after the edge that first samples reg_req high, and
+falls at the fourth edge after the edge that first samples reg_req low. A
+microcontroller that answers each change of reg_ack at its next edge spends 12
+clk_reg cycles on an access.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -308,13 +325,25 @@ of such an address return 0. An access takes about five clk_reg cycles.
      - bit 0 set if a register-port reset cut an open access (reg_req
        seen and reg_req not yet lowered after reg_ack) that had reached the
        core, where it completed; cleared if the reset found no such access.
-       Bit 1 set by every register-port reset after the core left reset
+       Bit 1 set by a register-port reset that falls after the register
+       crossing has reopened from the last core reset
    * - 0x0A
      - PHASE_CYCLES
      - RO
      - 0
      - clk_core cycles from the start of fill to the end of the C2 pass of
-       the last frame that finished its passes, 16 bits
+       the last frame that finished its passes, 16 bits, wraps
+
+FRAMES_DONE, FRAMES_CUT and IRQ_STATUS bits 0 and 1 count when the core
+queues a frame's result, which can be before host_done shows it. Frames
+reported cut with no result from the core (every frame cut by rst_core_n, and
+a frame whose first word was still in the host FIFO at rst_host_n) are not
+counted.
+
+For a register-port reset within two clk_reg cycles after reg_req is sampled
+low, ACCESS_STATUS bit 0 may read either value. A register-port reset that
+falls before the crossing has reopened from the one before counts as part of
+it. Power-up leaves bit 1 at 0.
 
 reg_irq is high while any bit of IRQ_STATUS is set with its enable. It
 follows the core about three clk_reg cycles late and moves only while clk_reg
@@ -329,11 +358,12 @@ Resets
 
 Each domain has its own reset. Its assertion is asynchronous and its release
 is synchronized to the domain's clock, so a domain leaves reset three edges of
-its own clock after its pin rises. A reset of one domain touches another only
-through the crossings between them: the crossing is closed and cleared on both
-sides, and the running side clears its half on its own clock edges, never
-asynchronously. A crossing reopens once both sides have cleared, and both
-restart from empty.
+its own clock after its pin rises, and the fourth edge is the first at which
+it samples its inputs and changes its outputs. A reset of one domain touches
+another only through the crossings between them: the crossing is closed and
+cleared on both sides, and the running side clears its half on its own clock
+edges, never asynchronously. A crossing reopens once both sides have cleared,
+and both restart from empty.
 
 While a domain is in reset its ports are quiet: host_ready, host_done,
 ch_valid and reg_ack are 0, and the other outputs of that domain are 0 too.
@@ -351,15 +381,18 @@ reported as below.
    * - rst_host_n
      - The frame being received is cut, and so is every frame not yet fully
        written into the store. Frames fully in the store go on and survive.
-     - host_ready and host_done fall at once. The host FIFO is emptied.
+     - host_ready and host_done fall at once. The host FIFO is emptied, and
+       the words in it are dropped unchecked and count no protocol error.
        Frames accepted and not yet reported stay listed and each still gets
        one report after the reset.
    * - rst_ch_n
-     - Every frame with a symbol between the store and the pins is cut, which
-       is the frame in readout. The next frame is read out from its first
+     - The frame in readout (the oldest that has not drained from every
+       head) is cut. The next frame is cut too if it is complete in the
+       store and some head has already sent the last symbol of the frame
+       before. Otherwise the next frame is read out again from its first
        block after the reset ends.
-     - ch_valid falls at once. The head FIFOs are emptied. Underrun flags
-       are cleared.
+     - ch_valid falls at once. The head FIFOs are emptied. STATUS.underrun
+       and IRQ_STATUS.underrun keep their values.
    * - rst_reg_n
      - No frame is affected.
      - reg_ack, reg_rdata and reg_irq fall at once. An access that had

@@ -6,8 +6,10 @@ instrumentation tape drive controller. It takes user data from the buffer
 manager in 64-bit words, stores each frame in a double-buffered store of eight
 512 x 64 SRAMs, adds C3 parity across tracks and C2 parity down columns, and
 streams the tracks as sync blocks with C1 parity, a header and a scrambler to
-four write heads. It is one flat block in IHP SG13G2, signed off at 115 MHz on
-clk_core (slow corner, 1.08 V, 125 C). The ports and registers are given in
+four write heads. It is one flat block in IHP SG13G2, timed at 115 MHz on
+clk_core (slow corner, 1.08 V, 125 C). It is not signed off. Its one open
+target is clk_core's insertion delay in the project's own clock report,
+2.825 ns against 2.7 ns in run M. The ports and registers are given in
 :doc:`interface`.
 
 Frame format
@@ -105,23 +107,25 @@ and 1). A word is 8 adjacent columns (w = c / 8) of one row of one track, with
 column 8w + k in bits 8k + 7 to 8k. The word (b, t, r, w) lives in bank
 (t + r + w) mod 8 at address {b, t[2:0], r[4:0]}. Each bank holds exactly one
 word of every (b, t, r). Consecutive accesses of every pattern in the design
-touch different banks: C3 steps across tracks, C2 and readout step down rows,
-fill steps along a row, and the four heads read four different tracks of one
-row.
+touch different banks: C3 steps across tracks, C2 steps down rows, and fill and
+the readout of each head step along a row.
 
 A frame moves through four phases in its buffer: fill, C3 pass, C2 pass and
 readout. tfi_frame_ctrl gives one buffer to fill and the passes while the other
 is read out. A phase starts only when the last write of the phase before has
-been granted, so no read overtakes a write. Readout moves to the other buffer
-once the last word of its frame has been read, but the buffer it leaves is
-given to fill only when the frame's last symbol has drained from every head.
+been granted, so no read overtakes a write. Each head reads its own two tracks
+on its own. A head starts the next frame as soon as that frame is complete in
+the store and the head has room for it, which can be before the other heads
+finish the frame before. A buffer is given to fill only when its frame's last
+symbol has drained from every head, so the heads can drift apart by as much as
+the two buffers hold.
 
 .. list-table:: Clock cycles a frame, at 115 MHz
    :header-rows: 1
 
    * - phase
      - bank accesses
-     - cycles at 8 lanes
+     - cycles at 8 lanes, no conflict
    * - fill
      - 1,344 writes
      - 1,546 (host words at 100 MHz)
@@ -133,12 +137,16 @@ given to fill only when the frame's last symbol has drained from every head.
      - 2,048
    * - fill and both passes
      -
-     - 5,386 of 11,187 (48%)
+     - 5,386 of 11,187
    * - readout
      - 2,048 reads
      - spread over 11,187
 
-The banks are busy 8% of the time, so a conflict costs one cycle.
+Readout wins every bank it asks for, and in back-to-back frames the passes of
+one frame run beside the readout of the frame before. With a full-rate host,
+fill and both passes (PHASE_CYCLES) take up to 7,244 cycles (65%) in
+back-to-back frames and 5,148 to 5,216 cycles (46 to 47%) for a frame filled
+into an idle store, bench run ``workload``. The limit is 9,509 cycles (85%).
 
 Units
 -----
@@ -179,7 +187,7 @@ Units
      - GF(2^8) encoder lane for RS(8,6) or RS(32,28)
    * - tfi_readout
      - clk_core
-     - two-word buffer for each head, filled in head order
+     - two-word buffer for each head
    * - tfi_head (x 4)
      - clk_core
      - byte serializer, header, C1 encoder, scrambler, FIFO write side
@@ -206,10 +214,8 @@ LANES is 8. A lane takes one symbol a cycle, so eight lanes take the whole
 word that a bank read delivers each cycle, and the pass engine moves one word
 a cycle. The requirements allow 4 to 16 lanes. Sixteen lanes would need a
 second pass read port to feed them, as well as eight more lanes, and the frame
-budget does not call for them. At eight lanes, fill and both passes take 5,216
-of the frame's 11,187 clk_core cycles (47%) in the bench run ``workload``,
-against the 85% allowed. The count of bank accesses in section "Frame store"
-gives 5,386 cycles (48%) for the same phases.
+budget does not call for them. At eight lanes, fill and both passes stay within
+the 85% of the frame allowed (section "Frame store").
 
 The planned size of about 31,000 instances assumed more logic than that
 budget needs. It is replaced by the counts below.
@@ -273,9 +279,9 @@ A read is granted in cycle 0, the bank's input register holds it in cycle 1
 and the macro samples it at the end of cycle 1, the read register at the macro
 pins captures the data at the end of cycle 2, and the requester holds it at the
 end of cycle 3. No logic sits between a macro output and its read register.
-The readout's requests and head order are generated in tfi_addr_gen as well,
-and the east band returns buffer space for each head as credits registered
-one cycle late, so no one-cycle loop crosses the macro column.
+The readout's requests and its choice of head are generated in tfi_addr_gen
+as well, and the east band returns buffer space for each head as credits
+registered one cycle late, so no one-cycle loop crosses the macro column.
 
 Requesters and bank priority: readout, then the pass engine's write, its
 read, and fill. A request that loses waits in its address register.
@@ -417,7 +423,8 @@ A frame's span runs from the acceptance of its first word to the clk_ch edge
 at which its last symbol is taken on the last head. A frame survives every
 reset outside its span and reaches the heads bit-exact. A reset inside the
 span cuts the frame as the table in :doc:`interface`, section "Resets", gives;
-a cut frame is reported with host_done_cut high.
+a cut frame is reported with host_done_cut high. A frame cut by a protocol
+error or by rst_host_n never reaches the heads.
 
 The report path keeps the reports across a reset of either domain alone.
 tfi_frame_ctrl keeps a queue of up to four results (tag and cut flag) that

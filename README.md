@@ -8,15 +8,15 @@ columns, and streams sync blocks with RS(72,64) parity, a header and a
 scrambler to four write heads. It is one flat block, `tfi`, in IHP SG13G2 at
 115 MHz on clk_core (slow corner, 1.08 V, 125 C).
 
-The block is signed off: run M, one `make signoff THREADS=8
+The block is not signed off. Run M, one `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder,
 reads SIGNOFF PASS in func and shift, and `signoff run signoff/tfi.toml
---release` was run on its build (see Release 1.0). One target that the
-sign-off command does not measure is still missed, clk_core's insertion
-delay in the project's own clock report (2.825 ns against 2.7), and stands
-in `signoff/pending`. Release 1.1, which is to close it, is not made: run
-P (runs/r10) meets it on its routed layout (2.345 ns) but does not route
-clean.
+--release` was run on its build (see Release 1.0). The one open target is
+clk_core's insertion delay, 2.825 ns against 2.7 ns in run M. The sign-off
+command does not measure it, but the project's own clock report fails on it,
+so `make signoff` exits non-zero, and the target stands in
+`signoff/pending`. Release 1.1, which is to close it, is not made: run P
+(runs/r10) meets it on its routed layout (2.345 ns) but does not route clean.
 
 ![routed layout of run M, clock nets drawn](runs/tfi_routed.png)
 
@@ -35,7 +35,7 @@ runs' sign-off checks.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run M (75db60b), as sign-off L2 |
-| fill and both passes | within 85% of the frame (11,187 clk_core cycles) | 5,216 cycles (47%) | bench run `workload`, run M (75db60b), as sign-off L2 |
+| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | up to 7,244 cycles (65%) in back-to-back frames | bench run `workload` |
 | stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,506 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run M (75db60b), as sign-off L2 |
 | coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | run M (75db60b), as sign-off L2 |
 | mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run M (75db60b), as sign-off L2 |
