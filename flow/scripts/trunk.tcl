@@ -201,6 +201,14 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
           lassign $entry pin group
           dict lappend by_group $group [list {*}[trunk_location [[sta::sta_to_db_pin $pin] getInst]] $pin]
         }
+        # up to four band gates, which stand beside the strip, stay on the branch itself: with
+        # the per-head readout a gate branch of two band gates took the west strip end to 9
+        # inputs against the kit's fanout limit of 8 (runs/r11)
+        set direct {}
+        if {[dict exists $by_group band] && [llength [dict get $by_group band]] <= 4} {
+          set direct [lmap member [dict get $by_group band] {lindex $member 2}]
+          dict unset by_group band
+        }
         dict for {group placed} $by_group {
           set placed [lsort -real -index 0 $placed]
           set parts [expr {int(ceil([llength $placed] / 8.0))}]
@@ -214,7 +222,7 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
             puts [format "trunk: gate branch %s %-10s %d gates at %7.1f %7.1f" $side $group [llength $part] $gx $gy]
           }
         }
-        set gates {}
+        set gates $direct
       } else {
         set gates [lmap entry $gates {lindex $entry 0}]
       }

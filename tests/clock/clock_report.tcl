@@ -1,7 +1,8 @@
 # skew and insertion delay of every clock domain at one corner (CLOCK_CORNER, slow unless
 # set), macro clock pins included, and the utilization of the core. skew compares late
 # arrivals only, so the 5% derate between early and late is not counted as skew; the mean
-# is the registers' own, macros left out, as the port budgets' reference pin takes it
+# is the registers' own, macros left out. midway is the registers' mean latency halfway
+# between early and late, without derate, from which the port budgets count
 set database $::env(CLOCK_DATABASE)
 set sdc $::env(CLOCK_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -55,6 +56,7 @@ foreach clock [all_clocks] {
   set earliest 1e9
   set count 0
   set register_sum 0.0
+  set register_midway_sum 0.0
   set registers 0
   set macro_arrivals {}
   dict for {pin_name pin} $pins {
@@ -68,6 +70,7 @@ foreach clock [all_clocks] {
       lappend macro_arrivals $late
     } else {
       set register_sum [expr {$register_sum + $late}]
+      set register_midway_sum [expr {$register_midway_sum + ($late + [get_property $pin arrival_min_rise]) / 2.0}]
       incr registers
     }
   }
@@ -79,8 +82,8 @@ foreach clock [all_clocks] {
   set skew [expr {$latest - $earliest}]
   set ok [expr {$skew <= $skew_limit && $latest <= $insertion_limit}]
   puts [format "%-4s %-14s sinks %5d  insertion %.3f ns  skew %.3f ns  %s" [expr {$ok ? "ok" : "FAIL"}] $name $count $latest $skew $corner]
-  puts [format "     %-14s earliest %.3f  register mean %.3f  latest %.3f%s" $name $earliest \
-    [expr {$registers ? $register_sum / $registers : 0.0}] $latest \
+  puts [format "     %-14s earliest %.3f  register mean %.3f  midway %.3f  latest %.3f%s" $name $earliest \
+    [expr {$registers ? $register_sum / $registers : 0.0}] [expr {$registers ? $register_midway_sum / $registers : 0.0}] $latest \
     [expr {[llength $macro_arrivals] ? [format "  SRAM clock pins %.3f to %.3f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]] : ""}]]
   if {!$ok} {
     incr failures
