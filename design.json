@@ -44,7 +44,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=registers", "+test=host_errors", "+test=gate_pause",
+    "plusargs": ["+test=workload", "+test=registers", "+test=host_errors", "+test=gate_pause", "+test=gate_hold",
                  "+test=underrun", "+test=reset_host", "+test=reset_ch", "+test=reset_reg",
                  "+test=reset_core", "+test=stop_restart"]
   },

@@ -196,3 +196,18 @@ late-sync-bad:
 	else \
 	  cat $(TESTS_WORK)/late_sync_bad.txt; echo "late-sync-bad: the mutant was not caught (status $$status)"; exit 1; \
 	fi
+
+# PHASE_CYCLES held to 5,000 clk_core cycles must fail the workload run, which reads about 7,200
+PHASE_LIMIT_SIGNOFF ?= $(CI_OUT)/function
+PHASE_LIMIT_BAD ?= 5000
+
+.PHONY: phase-limit-bad
+phase-limit-bad:
+	@mkdir -p $(TESTS_WORK)
+	@status=0; bash tests/bench/phase_limit.sh $(PHASE_LIMIT_SIGNOFF) $(TESTS_WORK)/phase_limit_bad $(PHASE_LIMIT_BAD) \
+	  > $(TESTS_WORK)/phase_limit_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'PHASE_CYCLES [0-9]* of frame [0-9]* above the limit of $(PHASE_LIMIT_BAD) cycles' $(TESTS_WORK)/phase_limit_bad.txt; then \
+	  echo "phase-limit-bad: the workload run fails with PHASE_CYCLES held to $(PHASE_LIMIT_BAD), as it must"; \
+	else \
+	  cat $(TESTS_WORK)/phase_limit_bad.txt; echo "phase-limit-bad: the lowered limit was not caught (status $$status)"; exit 1; \
+	fi

@@ -243,6 +243,7 @@ module tfi (
     .read_hold   (host_hold_at_core),
     .pop         (hf_pop),
     .valid       (hf_valid),
+    .count       (),
     .read_data   (hf_word)
   );
 
@@ -251,6 +252,7 @@ module tfi (
   logic [39:0] head_entry;
   logic [3:0]  head_full;
   logic [3:0]  cf_valid;
+  logic [19:0] cf_count;
   logic [39:0] cf_data;
   logic [3:0]  cf_pop;
 
@@ -272,6 +274,7 @@ module tfi (
     .read_hold   (ch_hold_at_ch),
     .pop         (cf_pop[0]),
     .valid       (cf_valid[0]),
+    .count       (cf_count[4:0]),
     .read_data   (cf_data[9:0])
   );
 
@@ -293,6 +296,7 @@ module tfi (
     .read_hold   (ch_hold_at_ch),
     .pop         (cf_pop[1]),
     .valid       (cf_valid[1]),
+    .count       (cf_count[9:5]),
     .read_data   (cf_data[19:10])
   );
 
@@ -314,6 +318,7 @@ module tfi (
     .read_hold   (ch_hold_at_ch),
     .pop         (cf_pop[2]),
     .valid       (cf_valid[2]),
+    .count       (cf_count[14:10]),
     .read_data   (cf_data[29:20])
   );
 
@@ -335,6 +340,7 @@ module tfi (
     .read_hold   (ch_hold_at_ch),
     .pop         (cf_pop[3]),
     .valid       (cf_valid[3]),
+    .count       (cf_count[19:15]),
     .read_data   (cf_data[39:30])
   );
 
@@ -477,6 +483,7 @@ module tfi (
     .ch_block_start  (ch_block_start),
     .ch_track_start  (ch_track_start),
     .cf_valid        (cf_valid),
+    .cf_count        (cf_count),
     .cf_data         (cf_data),
     .cf_pop          (cf_pop),
     .drain_toggle    (drain_toggle),

@@ -17,6 +17,7 @@ module tfi_async_fifo #(
   input  logic                  read_hold,
   input  logic                  pop,
   output logic                  valid,
+  output logic [DEPTH_LOG2:0]   count,
   output logic [WIDTH-1:0]      read_data
 );
 
@@ -36,6 +37,7 @@ module tfi_async_fifo #(
   logic [DEPTH_LOG2:0]   read_binary_next;
   logic [DEPTH_LOG2:0]   read_gray;
   logic [DEPTH_LOG2:0]   write_gray_sync;
+  logic [DEPTH_LOG2:0]   write_binary_sync;
   logic                  read_enable;
 
   // write side
@@ -86,7 +88,15 @@ module tfi_async_fifo #(
     .q     (write_gray_sync)
   );
 
+  always_comb begin
+    write_binary_sync[DEPTH_LOG2] = write_gray_sync[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) begin
+      write_binary_sync[i] = write_binary_sync[i + 1] ^ write_gray_sync[i];
+    end
+  end
+
   assign valid = ~read_hold & (write_gray_sync != read_gray);
+  assign count = read_hold ? '0 : write_binary_sync - read_binary;
   assign read_enable = pop & valid;
   assign read_binary_next = read_binary + (DEPTH_LOG2 + 1)'(1);
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];

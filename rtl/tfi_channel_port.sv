@@ -11,6 +11,7 @@ module tfi_channel_port (
   output logic [3:0]  ch_track_start,
 
   input  logic [3:0]  cf_valid,
+  input  logic [19:0] cf_count,
   input  logic [39:0] cf_data,
   output logic [3:0]  cf_pop,
 
@@ -38,7 +39,18 @@ module tfi_channel_port (
     end
   end
 
-  assign cf_pop = gate & cf_valid & {4{~hold}};
+  // a head starts a frame only with four symbols in its fifo: started on the first
+  // alone, it underran at the second when the pointer synchronizer resolved a cycle
+  // late, although the core writes a symbol every clk_core cycle
+  logic [3:0] start_ready;
+
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      start_ready[h] = in_frame[h] || cf_count[5*h +: 5] >= 5'd4;
+    end
+  end
+
+  assign cf_pop = gate & cf_valid & start_ready & {4{~hold}};
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin

@@ -690,11 +690,15 @@ module tfi_tb;
   // a head that has begun a frame not yet identified makes the next frame's fate open as well
   function automatic void apply_reset_fate(domain_t domain);
     bit on_heads = 1'b0;
+    bit head_finished = 1'b0;
     bit unidentified = 1'b0;
     int next_to_read = -1;
     foreach (frames[i])
-      if (stage_of(frames[i]) == STAGE_ON_HEADS)
+      if (stage_of(frames[i]) == STAGE_ON_HEADS) begin
         on_heads = 1'b1;
+        if (frames[i].heads_done > 0)
+          head_finished = 1'b1;
+      end
     for (int h = 0; h < HEADS; h++)
       if (head_frame[h] == HEAD_UNIDENTIFIED || head_frame[h] == HEAD_UNKNOWN)
         unidentified = 1'b1;
@@ -710,6 +714,16 @@ module tfi_tb;
       if (domain == DOMAIN_HOST && fate != FATE_GOOD)
         frames[i].suspect = 1'b1;
     end
+
+    // once some head has finished the frame in readout, a channel reset may cut the stored frame behind it
+    if (domain == DOMAIN_CH && head_finished)
+      foreach (frames[i]) begin
+        stage_t stage = stage_of(frames[i]);
+        if (stage == STAGE_STORED || stage == STAGE_ENTERING) begin
+          frames[i].fate = merge_fate(frames[i].fate, FATE_EITHER);
+          break;
+        end
+      end
   endfunction
 
   function automatic void check_quiet(domain_t domain);
@@ -946,10 +960,32 @@ module tfi_tb;
     longint interval;
     longint slowest = 0;
     logic [31:0] value;
+    logic [15:0] phase [4];
+    int phase_limit;
+    int phase_largest = 0;
     host_gap_percent = 3;
     underrun_watch = 1'b1;
+    if (!$value$plusargs("phase_limit=%d", phase_limit))
+      phase_limit = 9509;
+    if (phase_limit <= 0 || phase_limit >= 11187)
+      fail($sformatf("phase limit %0d is not a cycle count within a frame", phase_limit));
     for (int i = 0; i < 4; i++)
       send_frame(new_frame());
+
+    // PHASE_CYCLES of each frame, read as the frame starts on head 0. Readout starts as soon
+    // as a frame's passes end, long before the next frame can finish its own.
+    for (int i = 0; i < 4; i++) begin
+      wait_position(frames[i], 0, 3, 300000.0, "PHASE_CYCLES of a frame");
+      reg_read(REG_PHASE_CYCLES, value);
+      phase[i] = value[15:0];
+      note($sformatf("frame %0d PHASE_CYCLES %0d", i, phase[i]));
+      if ($isunknown(value) || phase[i] == 0)
+        fail($sformatf("PHASE_CYCLES of frame %0d reads %0h", i, value));
+      else if (phase[i] > phase_limit)
+        fail($sformatf("PHASE_CYCLES %0d of frame %0d above the limit of %0d cycles", phase[i], i, phase_limit));
+      if (i > 0 && phase[i] > phase_largest)
+        phase_largest = phase[i];
+    end
     wait_all_reported(600000.0);
 
     for (int i = 1; i + 1 < frames.size(); i++) begin
@@ -961,10 +997,12 @@ module tfi_tb;
     end
     $display("FIGURE frame_channel_cycles %0d", slowest);
 
+    // frame 0 filled an idle store, so the largest is taken over the frames behind it
     reg_read(REG_PHASE_CYCLES, value);
     $display("FIGURE phase_cycles %0d", value[15:0]);
-    if (value[15:0] == 0 || value[15:0] >= 11187)
-      fail($sformatf("PHASE_CYCLES %0d does not fit in a frame of 11,187 cycles", value[15:0]));
+    $display("FIGURE phase_cycles_max %0d", phase_largest);
+    if (value[15:0] !== phase[3])
+      fail($sformatf("PHASE_CYCLES %0h after the run, %0d as the last frame started", value, phase[3]));
 
     if (underrun_seen != 0)
       fail($sformatf("underrun on heads %b in back-to-back frames", underrun_seen));
@@ -1143,42 +1181,130 @@ module tfi_tb;
     ch_gate = ch_gate | heads;
   endtask
 
+  // no head may underrun while gates pause, and STATUS must agree
+  task automatic expect_no_underrun(string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (underrun_seen != 0)
+      fail($sformatf("%s: ch_valid low with the gate high inside a frame on heads %b", what, underrun_seen));
+    if (value[7:4] != 0)
+      fail($sformatf("%s: STATUS %08h shows an underrun", what, value));
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h0, {what, ", IRQ_STATUS.underrun"});
+  endtask
+
   task automatic run_gate_pause();
     frame_record first_frame;
     frame_record second_frame;
-    logic [31:0] value;
+    int first_head;
+    int second_head;
     first_frame = new_frame();
     second_frame = new_frame();
     send_frame(first_frame);
     send_frame(second_frame);
     underrun_watch = 1'b1;
 
-    // ch_gate low mid-block on one head, while the other heads may run dry
-    wait_position(first_frame, 1, 1000 + $urandom_range(10, 50), 100000.0, "pause on head 1");
-    pause_gate(4'b0010, 24 + $urandom_range(30));
-    wait_position(first_frame, 0, 3000, 100000.0, "after the pause");
-    reg_read(REG_STATUS, value);
-    if (value[5] || underrun_seen[1])
-      fail($sformatf("underrun on the paused head (STATUS %08h, seen %b)", value, underrun_seen));
-    for (int h = 0; h < HEADS; h++)
-      if (underrun_seen[h] && !value[4 + h])
-        fail($sformatf("STATUS.underrun[%0d] clear after an underrun on head %0d (STATUS %08h)", h, h, value));
-    if (underrun_seen != 0)
-      note($sformatf("pause on head 1 left heads %b without symbols", underrun_seen));
-    reg_write_word(REG_IRQ_STATUS, 32'h8);
-    expect_reg(REG_STATUS, 32'hF0, 32'h0, "STATUS.underrun cleared");
-    underrun_seen = '0;
+    // head 1 alone paused for 20 us while the others keep sending
+    wait_position(first_frame, 1, 100 + $urandom_range(4000), 200000.0, "pause on head 1");
+    pause_gate(4'b0010, 1000);
+    repeat (100) @(posedge clk_ch);
+    expect_no_underrun("pause on head 1");
+
+    // two heads paused in turn, overlapping
+    first_head = $urandom_range(HEADS - 1);
+    second_head = (first_head + 1 + $urandom_range(HEADS - 2)) % HEADS;
+    wait_position(second_frame, first_head, 800 + $urandom_range(400), 150000.0, "pause on two heads");
+    fork
+      pause_gate(4'b0001 << first_head, 600);
+      begin
+        repeat (200 + $urandom_range(100)) @(posedge clk_ch);
+        pause_gate(4'b0001 << second_head, 600);
+      end
+    join
+    repeat (100) @(posedge clk_ch);
+    expect_no_underrun($sformatf("pause on heads %0d and %0d", first_head, second_head));
 
     // every gate low mid-block
-    wait_position(second_frame, 2, 2500 + $urandom_range(10, 50), 150000.0, "pause on every head");
+    wait_position(second_frame, 2, 3300 + $urandom_range(10, 50), 150000.0, "pause on every head");
     pause_gate(4'b1111, 150 + $urandom_range(100));
     wait_position(second_frame, 2, 4000, 100000.0, "after the pause on every head");
-    reg_read(REG_STATUS, value);
-    if (value[7:4] != 0 || underrun_seen != 0)
-      fail($sformatf("underrun after a pause on every head (STATUS %08h, seen %b)", value, underrun_seen));
+    expect_no_underrun("pause on every head");
 
     wait_all_reported(150000.0);
     expect_reg(REG_IRQ_STATUS, 32'hF, 32'h1, "frames done, no underrun");
+  endtask
+
+  // heads 0, 2 and 3 held while head 1 runs ahead, first within a frame and then by two frames
+  task automatic run_gate_hold();
+    frame_record frame [4];
+    int hold_at [HEADS];
+    int position;
+    int edges;
+    for (int i = 0; i < 4; i++) begin
+      frame[i] = new_frame();
+      send_frame(frame[i]);
+    end
+    underrun_watch = 1'b1;
+
+    // each held head stops after 100 to 500 symbols of the first frame
+    foreach (hold_at[h])
+      hold_at[h] = 100 + $urandom_range(400);
+    edges = 0;
+    while (ch_gate != 4'b0010) begin
+      @(posedge clk_ch);
+      #1;
+      for (int h = 0; h < HEADS; h++)
+        if (h != 1 && head_frame[h] == frame[0].index && head_position[h] >= hold_at[h])
+          ch_gate[h] = 1'b0;
+      if (++edges > 5000) begin
+        fail($sformatf("hold in the first frame: gates %b after %0d clk_ch cycles", ch_gate, edges));
+        break;
+      end
+    end
+
+    // head 1 sends 900 symbols more, one a cycle
+    position = head_position[1];
+    edges = 0;
+    while (head_frame[1] == frame[0].index && head_position[1] < position + 900) begin
+      @(posedge clk_ch);
+      #1;
+      if (++edges > 1000)
+        break;
+    end
+    if (edges > 902)
+      fail($sformatf("head 1 went from symbol %0d to %0d of frame %0d in %0d clk_ch cycles with gates %b", position,
+                     head_position[1], frame[0].index, edges, ch_gate));
+    @(posedge clk_ch);
+    #1;
+    ch_gate = 4'hF;
+    expect_no_underrun("head 1 alone in the first frame");
+
+    // head 1 finishes the second and third frames while the others stay in the second
+    position = 200 + $urandom_range(300);
+    for (int h = 0; h < HEADS; h++)
+      if (h != 1)
+        wait_position(frame[1], h, position, 150000.0, "hold in the second frame");
+    @(posedge clk_ch);
+    #1;
+    ch_gate = 4'b0010;
+    edges = 0;
+    while (!frame[2].head_done[1]) begin
+      @(posedge clk_ch);
+      if (++edges > 15000) begin
+        fail($sformatf("hold in the second frame: head 1 at symbol %0d of frame %0d after %0d clk_ch cycles",
+                       head_position[1], head_frame[1], edges));
+        break;
+      end
+    end
+    repeat (300) @(posedge clk_ch);
+    if (frame[1].heads_done != 1 || frame[3].heads_started != 0)
+      fail($sformatf("hold in the second frame: %0d heads finished frame %0d and %0d started frame %0d",
+                     frame[1].heads_done, frame[1].index, frame[3].heads_started, frame[3].index));
+    #1;
+    ch_gate = 4'hF;
+
+    wait_all_reported(400000.0);
+    expect_no_underrun("heads two frames apart");
+    expect_reg(REG_FRAMES_DONE, 32'hFFFF, 32'd4, "four frames after the holds");
   endtask
 
   task automatic run_underrun();
@@ -1281,6 +1407,7 @@ module tfi_tb;
     frame_record intact;
     frame_record drain_cut;
     bit reached;
+    int window;
     mid_cut = new_frame();
     late_cut = new_frame();
     intact = new_frame();
@@ -1335,6 +1462,71 @@ module tfi_tb;
     if (!mid_cut.report_cut || !late_cut.report_cut || !drain_cut.report_cut || intact.report_cut)
       fail("channel resets: wrong cut flags");
     expect_reg(REG_FRAMES_DONE, 32'hFFFF, 32'd1, "one frame done");
+
+    // channel resets between the first and the last head's end of a frame, early, midway and late
+    host_gap_percent = 0;
+    reset_between_drains(1, 5 + $urandom_range(7), 0);
+    reset_between_drains(1, 37, 18);
+    window = 20 + $urandom_range(17);
+    reset_between_drains(1, window, window - 3);
+    window = 5 + $urandom_range(32);
+    reset_between_drains(2, window, $urandom_range(window - 3));
+  endtask
+
+  // The leading frames, ending, stored and waiting follow each other into an idle store. After one
+  // leading frame, ending is read from buffer 1; two cover a store that does not restart on buffer 0.
+  // One head's gate is low for window cycles near the end of ending, and rst_ch_n falls delay cycles
+  // after the first head finishes it. The waiting frame must come out whole.
+  task automatic reset_between_drains(int leading, int window, int delay);
+    frame_record ending;
+    frame_record stored;
+    frame_record waiting;
+    int slow_head = $urandom_range(HEADS - 1);
+    logic [31:0] value;
+    realtime start;
+
+    wait_ns(2000.0);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 0)
+      fail($sformatf("channel reset between drains: STATUS %08h, store not idle", value));
+    for (int i = 0; i < leading; i++)
+      send_frame(new_frame());
+    ending = new_frame();
+    stored = new_frame();
+    waiting = new_frame();
+    send_frame(ending);
+    send_frame(stored);
+    send_frame(waiting);
+
+    wait_position(ending, slow_head, HEAD_SYMBOLS - 100 - $urandom_range(200), 500000.0,
+                  "channel reset between drains");
+    if (stage_of(stored) != STAGE_STORED || !waiting.first_taken || waiting.words_taken >= FRAME_WORDS)
+      fail($sformatf("channel reset between drains: frame %0d %s, frame %0d has %0d words taken", stored.index,
+                     stage_of(stored).name(), waiting.index, waiting.words_taken));
+    pause_gate(4'b0001 << slow_head, window);
+
+    start = $realtime;
+    while (ending.heads_done == 0) begin
+      @(posedge clk_ch);
+      #0.1;
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("channel reset between drains: frame %0d not finished on any head", ending.index));
+        break;
+      end
+    end
+    repeat (delay) @(posedge clk_ch);
+    #(random_ns(0.4, 19.4));
+    if (ending.heads_done == 0 || ending.heads_done == HEADS)
+      fail($sformatf("channel reset between drains: frame %0d finished on %0d heads at the reset",
+                     ending.index, ending.heads_done));
+    note($sformatf("rst_ch_n with frame %0d finished on %0d heads, gate %0d low for %0d cycles", ending.index,
+                   ending.heads_done, slow_head, window));
+    reset_pulse(DOMAIN_CH, random_ns(5.0, 300.0));
+
+    wait_all_reported(300000.0);
+    if (waiting.report_cut || waiting.heads_done != HEADS || waiting.mismatches != 0)
+      fail($sformatf("frame %0d after a channel reset between drains: %s, %0d heads, %0d wrong symbols",
+                     waiting.index, waiting.report_cut ? "cut" : "good", waiting.heads_done, waiting.mismatches));
   endtask
 
   task automatic run_reset_reg();
@@ -1496,6 +1688,43 @@ module tfi_tb;
     wait_reported(after_stop, 300000.0, "frame after a core reset with clk_ch stopped");
     if (after_stop.report_cut)
       fail("frame sent after a core reset with clk_ch stopped reported cut");
+
+    // core resets 1 to 25 ns after the last head takes a frame's last symbol
+    host_gap_percent = 0;
+    reset_after_drain(1.0);
+    reset_after_drain(random_ns(2.0, 9.0));
+    reset_after_drain(random_ns(9.0, 16.0));
+    reset_after_drain(random_ns(16.0, 24.0));
+    reset_after_drain(25.0);
+  endtask
+
+  task automatic reset_after_drain(realtime offset);
+    frame_record drained;
+    frame_record behind;
+    realtime start;
+    wait_ns(2000.0);
+    drained = new_frame();
+    behind = new_frame();
+    send_frame(drained);
+    send_frame(behind);
+
+    start = $realtime;
+    while (drained.heads_done < HEADS) begin
+      @(posedge clk_ch);
+      #0.01;
+      if ($realtime - start > 300000.0) begin
+        fail($sformatf("core reset after a drain: frame %0d finished on %0d heads", drained.index,
+                       drained.heads_done));
+        break;
+      end
+    end
+    #(offset - 0.01);
+    reset_pulse(DOMAIN_CORE, 50.0);
+
+    wait_all_reported(40000.0);
+    if (drained.reports != 1 || drained.report_cut)
+      fail($sformatf("frame %0d drained %0.2f ns before rst_core_n: %0d reports, cut %0d", drained.index, offset,
+                     drained.reports, drained.report_cut));
   endtask
 
   // random clock stops and resets
@@ -1789,15 +2018,20 @@ module tfi_tb;
     end
 
     case (test_name)
-      "workload", "registers", "host_errors", "gate_pause", "underrun", "reset_host", "reset_ch",
+      "workload", "registers", "host_errors", "gate_pause", "gate_hold", "underrun", "reset_host", "reset_ch",
       "reset_reg", "reset_core", "stop_restart": ;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
     endcase
-    if (test_name == "stop_restart")
-      watchdog_ns = 450000.0;
+    case (test_name)
+      "stop_restart": watchdog_ns = 450000.0;
+      "gate_hold": watchdog_ns = 1500000.0;
+      "reset_ch": watchdog_ns = 3000000.0;
+      "reset_core": watchdog_ns = 2500000.0;
+      default: ;
+    endcase
 
     fork
       begin
@@ -1814,6 +2048,7 @@ module tfi_tb;
       "registers": run_registers();
       "host_errors": run_host_errors();
       "gate_pause": run_gate_pause();
+      "gate_hold": run_gate_hold();
       "underrun": run_underrun();
       "reset_host": run_reset_host();
       "reset_ch": run_reset_ch();
