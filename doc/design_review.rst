@@ -209,3 +209,52 @@ Second review
        sampled. It pauses a block without loss and does not affect the
        frame's report.
      - bench run ``gate_pause``
+
+Faults at the ports after layout
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Readout walked the heads in one counter, so a head whose two word
+       slots were full held every other head. A pause on one head made the
+       others underrun, and a channel that waited for one head hung.
+     - breaks function
+     - Each head keeps its own position and a queue of two frames in
+       tfi_addr_gen, and the heads take turns for one read slot a cycle.
+     - bench runs ``gate_pause`` and ``gate_hold``
+   * - P2
+     - tfi_frame_ctrl and tfi_fill each took the fill buffer from the free
+       flags in different cycles. When both buffers were freed on
+       consecutive cycles, a frame's words went to one buffer and its tag,
+       passes and readout to the other, and a later frame reached the heads
+       with an earlier frame's data, reported good.
+     - breaks function
+     - tfi_frame_ctrl takes the buffer that tfi_fill latched when it opened
+       the frame.
+     - bench run ``reset_ch`` (rst_ch_n between the heads' last symbols of a
+       frame read from the second buffer)
+   * - P3
+     - A core reset within about four clk_core cycles after the last head
+       took a frame's last symbol lost the drain mark in flight, so the frame
+       was reported cut.
+     - breaks function
+     - The drain receiver, the tags and drain marks of the frames in readout
+       keep the records' reset, and such a frame is decided once the channel
+       side acknowledges the core's reset.
+     - bench run ``reset_core`` (rst_core_n 1 to 25 ns after the last
+       symbol)
+   * - P4
+     - A head started a frame on the first symbol in its FIFO. With a pointer
+       synchronizer that resolved a cycle late, it underran at the second.
+     - costs a milestone
+     - A head between frames takes the next frame's first symbol only with
+       four symbols in its FIFO.
+     - ``make late-sync`` (every bench run, synchronizer seeds 1 to 3)

@@ -300,7 +300,7 @@ lanes no earlier than four cycles after it.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 7f64080. A later change needs a reason from a
+The RTL is frozen at commit 18fd8fc. A later change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 Clocks, resets and modes
@@ -415,6 +415,20 @@ the tail of the acknowledge to the first.
 
 A reset of both domains at once runs both handshakes together; each side
 acknowledges the other's request while holding its own.
+
+The drain-mark receiver is the exception to the toggle rule above. Its
+synchronizer, its copy of each toggle, the tags of the frames in the store,
+their drain marks and the order of the two buffers are reset only when
+rst_core_n and rst_host_n are low together, as the report queue is, so that
+a mark sent just before a core reset is still received. A frame that was in
+readout when the core was reset is decided once the channel side
+acknowledges the core's request, after which it sends no further mark: its
+result is queued as good if every head had drained it, and otherwise it is
+left to the reset's report, which gives it as cut. Because the channel side
+clears its toggles one clk_ch cycle after it raises that acknowledge, the
+receiver takes no mark once the acknowledge reaches it. After a channel
+reset the receiver takes marks until two cycles after the core acknowledges
+it, and the channel side clears its toggles later than that.
 
 Frame survival
 ~~~~~~~~~~~~~~

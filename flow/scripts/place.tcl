@@ -21,6 +21,19 @@ set south_insts [lmap inst [[$block findGroup south] getInsts] {sta::find_instan
 set_placement_padding -instances $south_insts -left 2 -right 2
 puts "place: [llength $south_insts] south band cells padded by two sites each side"
 
+# the mouth of the channel of banks 4 and 5 in the west band, between the address fence's top
+# and bank 5, held to MOUTH_DENSITY percent: packed at 84% there (run Q), its cells left every
+# router marker of runs P and Q, and each antenna round added diodes to them (runs/r10, runs/r11)
+set dbu [$block getDbUnitsPerMicron]
+set bank_lows [lsort -real [lmap inst [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] / double($dbu) : ""}}] {}] {set inst}]]
+set addr_box [lindex [[[$block findGroup addr] getRegion] getBoundaries] 0]
+set mouth [list [expr {[$addr_box xMin] / double($dbu)}] [expr {[$addr_box yMax] / double($dbu) - 40.0}] \
+  [expr {[$addr_box xMax] / double($dbu)}] [expr {[lindex $bank_lows 5] + 24.0}]]
+set mouth_density [expr {[info exists ::env(MOUTH_DENSITY)] ? $::env(MOUTH_DENSITY) : 50}]
+create_blockage -region $mouth -max_density $mouth_density
+puts [format "place: mouth of banks 4 and 5 at %.1f %.1f %.1f %.1f held to %s%%" {*}$mouth $mouth_density]
+
 # global placement, pins placed again once their cells have a place
 global_placement -skip_io -density 0.60
 source [file dirname [info script]]/pins.tcl
@@ -30,7 +43,6 @@ global_placement -density 0.60 -timing_driven
 # generator: run G placed 29 of bank 7's registers in the channel of banks 4 and 5, and their
 # wires to the bank's pins crossed two banks, where global route overflowed by 3,357 (runs/r07).
 # Each bank register that lies outside the channel its bank's pins face moves into it.
-set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

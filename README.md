@@ -187,6 +187,10 @@ counts as signed off.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f64080. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit; the per-lane pass
-code and first-symbol flag (commit 6cbfd5d) name run F's sign-off setup report.
+The RTL is frozen at commit 18fd8fc. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit. Since the first
+freeze (commit 7f64080) two changes have been made: the per-lane pass code
+and first-symbol flag (commit 6cbfd5d), for run F's sign-off setup report,
+and the per-head readout, the fill's single buffer choice and the drain
+marks kept across a core reset (commit 18fd8fc), for three faults at the
+ports, each shown by a bench run that fails on the RTL before it.
