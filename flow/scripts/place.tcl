@@ -22,7 +22,7 @@ set_placement_padding -instances $south_insts -left 2 -right 2
 puts "place: [llength $south_insts] south band cells padded by two sites each side"
 
 # the mouth of the channel of banks 4 and 5 in the west band, between the address fence's top
-# and bank 5, held to MOUTH_DENSITY percent: packed at 84% there (run Q), its cells left every
+# and bank 5, held to MOUTH_DENSITY percent in global placement: packed at 84% there (run Q), its cells left every
 # router marker of runs P and Q, and each antenna round added diodes to them (runs/r10, runs/r11)
 set dbu [$block getDbUnitsPerMicron]
 set bank_lows [lsort -real [lmap inst [lsearch -all -inline -not [lmap inst [$block getInsts] {
@@ -38,6 +38,14 @@ puts [format "place: mouth of banks 4 and 5 at %.1f %.1f %.1f %.1f held to %s%%"
 global_placement -skip_io -density 0.60
 source [file dirname [info script]]/pins.tcl
 global_placement -density 0.60 -timing_driven
+
+# the legalizer takes a partial blockage as a hard one (DPL-0004 on 384 cells, run T), so it
+# holds only for global placement
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && ![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # the banks' registers are free, and some drifted to the next pair channel towards the address
 # generator: run G placed 29 of bank 7's registers in the channel of banks 4 and 5, and their
