@@ -1311,6 +1311,8 @@ module tfi_tb;
     frame_record first_frame;
     frame_record second_frame;
     logic [31:0] value;
+    realtime fast_periods [3] = '{5.0, 4.0, 3.0};
+    bit [3:0] underrun_heads = '0;
     first_frame = new_frame();
     second_frame = new_frame();
     send_frame(first_frame);
@@ -1320,17 +1322,26 @@ module tfi_tb;
     // clk_ch faster than the core can fill the heads
     wait_position(first_frame, 0, 1000, 100000.0, "underrun");
     underrun_watch = 1'b1;
-    ch_period = 5.0;
-    repeat (2000) @(posedge clk_ch);
+
+    // Each period must underrun every head once its FIFO has emptied. A read side that sees
+    // entries early still gets written ones at 5 ns, because the writer moves on within the
+    // synchronizer's lag, so the run also goes to 4 and 3 ns.
+    foreach (fast_periods[i]) begin
+      ch_period = fast_periods[i];
+      repeat (100) @(posedge clk_ch);
+      underrun_seen = '0;
+      repeat (900) @(posedge clk_ch);
+      if (underrun_seen != 4'hF)
+        fail($sformatf("no underrun on heads %b with clk_ch at %0.1f ns", ~underrun_seen, fast_periods[i]));
+      underrun_heads |= underrun_seen;
+    end
     ch_period = 20.0;
     underrun_watch = 1'b0;
-    if (underrun_seen == 0)
-      fail("no underrun seen with clk_ch at 5 ns");
     wait_ns(2000.0);
 
     reg_read(REG_STATUS, value);
     for (int h = 0; h < HEADS; h++)
-      if (underrun_seen[h] && !value[4 + h])
+      if (underrun_heads[h] && !value[4 + h])
         fail($sformatf("STATUS.underrun[%0d] clear after an underrun on head %0d (STATUS %08h)", h, h, value));
     expect_reg(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS.underrun");
     repeat (8) @(posedge clk_reg);
