@@ -30,7 +30,7 @@ set bank_lows [lsort -real [lmap inst [lsearch -all -inline -not [lmap inst [$bl
 set addr_box [lindex [[[$block findGroup addr] getRegion] getBoundaries] 0]
 set mouth [list [expr {[$addr_box xMin] / double($dbu)}] [expr {[$addr_box yMax] / double($dbu) - 40.0}] \
   [expr {[$addr_box xMax] / double($dbu)}] [expr {[lindex $bank_lows 5] + 24.0}]]
-set mouth_density [expr {[info exists ::env(MOUTH_DENSITY)] ? $::env(MOUTH_DENSITY) : 50}]
+set mouth_density [expr {[info exists ::env(MOUTH_DENSITY)] ? $::env(MOUTH_DENSITY) : 35}]
 create_blockage -region $mouth -max_density $mouth_density
 puts [format "place: mouth of banks 4 and 5 at %.1f %.1f %.1f %.1f held to %s%%" {*}$mouth $mouth_density]
 
