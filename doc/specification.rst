@@ -144,9 +144,10 @@ the two buffers hold.
 
 Readout wins every bank it asks for, and in back-to-back frames the passes of
 one frame run beside the readout of the frame before. With a full-rate host,
-fill and both passes (PHASE_CYCLES) take up to 7,244 cycles (65%) in
-back-to-back frames and 5,148 to 5,216 cycles (46 to 47%) for a frame filled
-into an idle store, bench run ``workload``. The limit is 9,509 cycles (85%).
+fill and both passes (PHASE_CYCLES) of the four back-to-back frames of bench
+run ``workload`` take 5,201, 7,231, 5,215 and 5,201 cycles (at most 65%) at
+commit 2965a72. The second frame's passes wait longest on the readout of the
+first. The limit is 9,509 cycles (85%).
 
 Units
 -----

@@ -35,7 +35,7 @@ runs' sign-off checks.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run M (75db60b), as sign-off L2 |
-| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | up to 7,244 cycles (65%) in back-to-back frames | bench run `workload` |
+| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, commit 2965a72 |
 | stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,506 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run M (75db60b), as sign-off L2 |
 | coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | run M (75db60b), as sign-off L2 |
 | mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run M (75db60b), as sign-off L2 |
