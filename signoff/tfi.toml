@@ -43,8 +43,9 @@ reason = "clear handshake flags, levels that each side synchronizes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_fifo.write_gray", "u_host_fifo.read_gray", "u_head_fifo*.write_gray", "u_head_fifo*.read_gray"]
-reason = "Gray pointers of the host and head FIFOs"
+from = ["u_host_fifo.write_gray", "u_host_fifo.read_gray", "u_head_fifo*.write_gray", "u_head_fifo*.read_gray",
+        "u_host_fifo.read_binary[4]", "u_head_fifo*.read_binary[4]"]
+reason = "Gray pointers of the host and head FIFOs; a read pointer's top Gray bit equals its top binary bit, and synthesis keeps one flop for both"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -44,11 +44,28 @@ proc electrical_misses {} {
 set setup [worst_setup]
 set hold [worst_hold]
 set electrical [electrical_misses]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $setup $hold $electrical]
+
+# nets over the antenna ratio on the input get diodes and new wires below: run U's route stage
+# left 2 and its first round's rerouting 9, which the sign-off's antenna check failed
+check_antennas -report_file $build/reports/${eco_tag}_antenna_input.rpt
+set antenna_nets [dict create]
+set report [open $build/reports/${eco_tag}_antenna_input.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line - name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: antenna report names $name, which is not a net"
+    }
+    dict set antenna_nets $name $net
+  }
+}
+close $report
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and capacitance misses, %d nets over the antenna ratio" \
+  $setup $hold $electrical [dict size $antenna_nets]]
 
 set margin_setup 0.0
 set margin_hold 0.02
-if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
+if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || [dict size $antenna_nets] > 0} {
   # each cell's master and place before the edits
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -85,6 +102,25 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
   # limits on the extracted wires are made stronger where they stand (drivers.tcl)
   if {$electrical > 0} {
     strengthen_drivers $build/reports/${eco_tag}_drivers.rpt
+
+    # a buffer of an earlier pass that stands far from its driver still leaves the driver the
+    # whole wire, and strengthen_drivers passes such a net by (run U: scan_lockup_5_638 drove
+    # 339 fF into its buffer), so the buffer moves beside the driver
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    dict for {name net} [violating_nets $build/reports/${eco_tag}_far.rpt] {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $driver] != 1 || [llength $loads] != 1} continue
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+      if {![string match *buffer* [$buffer getName]]} continue
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) < 20 * $dbu} continue
+      $buffer setLocation $x $y
+      incr moved
+    }
+    puts "eco: $moved buffers moved beside their drivers"
   }
   if {[worst_setup] < $margin_setup} {
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
@@ -119,6 +155,7 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
       }
     }
   }
+  set long_nets [dict merge $long_nets $antenna_nets]
   set diodes 0
   dict for {name net} $long_nets {
     foreach pin [$net getITerms] {
@@ -133,7 +170,7 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0} {
       incr diodes
     }
   }
-  puts "eco: $diodes diodes on [dict size $long_nets] touched nets over 150 um"
+  puts "eco: $diodes diodes on [dict size $long_nets] touched nets over 150 um or over the antenna ratio"
   global_connect
   set locked [lock_unchanged $before]
   detailed_placement
