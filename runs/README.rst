@@ -337,9 +337,49 @@ included.
      - not run
      - mouth bins at placement at most 101% (run P 117%)
 
+   * - r11 run Q, 18fd8fc's RTL (per-head readout), release flow
+     - 9a733b5
+     - detailed route, second antenna round (stopped)
+     - +0.182 (placed); +0.053 (after the tree); -1.271, +0.058 repaired (global route)
+     - 0.0 (placed)
+     - +0.042 (after the tree)
+     - 0 (5,188,406 um of wire)
+     - 20 markers after 10 passes, 106 after the first antenna round, all at x 300 to 335, y 1,450 to 1,530 um
+     - 25,729 cells
+
+   * - r11 runs R and S, address fence over banks 3 and 4
+     - 3d24c0c with floorplan.tcl's fence change and two route.tcl variants (not on main)
+     - global route; the repair after it stopped (EST-0104 in R, EST-0005 then GRT-0116 in S)
+     - +0.190 (placed); +0.055 (after the tree); -1.596 (global route)
+     - 0.0 (placed)
+     - +0.018 (after the tree)
+     - 58 (5,457,016 um of wire), in the mouth of the channel of banks 4 and 5
+     - not run
+     - 26,144 cells
+
+   * - r11 run T, mouth held to 50% in global placement
+     - 3d5bf68
+     - detailed route, first antenna round (stopped)
+     - +0.220 (placed); +0.062 (after the tree); -5.578, -1.137 repaired (global route)
+     - 0.0 (placed)
+     - +0.046 (after the tree)
+     - 0 (5,140,569 um of wire)
+     - 4 markers after 10 passes
+     - 26,144 cells
+
+   * - r11 run U, mouth held to 35% in global placement (6 threads)
+     - 5b996bb (flow of 13ea5d1), ECO of b7eb677
+     - sign-off (see r11)
+     - +0.255 (placed); +0.053 (after the tree); -1.276, -0.449 repaired (global route); -0.095 (routed, extracted); ECO_FIGURES
+     - 0.0 (placed)
+     - +0.035 (after the tree), -0.034 (routed, extracted)
+     - 0 (5,095,915 um of wire)
+     - 0 markers after 10 passes and after each of three antenna rounds (87, 15, 5 nets over); 2 nets over the ratio after the route stage; ECO: 0 markers, 0 antenna nets
+     - 26,144 cells
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
-r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst, r10_insertion_routing.rst; sign-off excerpts of run D: r05_signoff.txt,
+r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst, r10_insertion_routing.rst, r11_port_faults.rst; sign-off excerpts of run D: r05_signoff.txt,
 of run F: r06_signoff.txt, of run K: r07_signoff.txt, of run L (L2):
 r08_signoff.txt, of the release run on run L: r08_release.txt, of run M: r09_signoff.txt,
 and of the release run on run M: r09_release.txt; runs/signoff.csv is
