@@ -305,7 +305,7 @@ on a trunk of sg13g2_buf_16 stages to the taps (:doc:`specification`, section
 multiplexers in the south band. In shift, clk_test reaches every domain
 through the same multiplexers.
 
-.. list-table:: Clock arrival at the sinks (ns from the clock pin), runs L and M
+.. list-table:: Clock arrival at the sinks (ns from the clock pin), run U
    :header-rows: 1
 
    * - clock
@@ -313,96 +313,95 @@ through the same multiplexers.
      - corner
      - earliest
      - register mean
-     - register mean without derate
+     - register mean midway, without derate
      - latest
      - SRAM clock pins
    * - clk_core
-     - 4,357 registers, 8 SRAMs
+     - 4,457 registers, 8 SRAMs
      - slow
-     - 2.304
-     - 2.577
-     - 2.454
-     - 2.825
-     - 2.304 to 2.720
+     - 2.452
+     - 2.677
+     - 2.544
+     - 2.883
+     - 2.452 to 2.863
    * - clk_core
-     - 4,357 registers, 8 SRAMs
+     - 4,457 registers, 8 SRAMs
      - fast
-     - 1.026
-     - 1.163
-     - 1.108
-     - 1.265
-     - 1.026 to 1.265
+     - 1.098
+     - 1.191
+     - 1.131
+     - 1.307
+     - 1.098 to 1.307
    * - clk_host
      - 1,357 registers
      - slow
-     - 1.594
-     - 1.733
-     - 1.650
-     - 1.784
+     - 1.703
+     - 1.788
+     - 1.698
+     - 1.882
      -
    * - clk_host
      - 1,357 registers
      - fast
-     - 0.667
-     - 0.728
-     - 0.693
-     - 0.756
+     - 0.712
+     - 0.743
+     - 0.706
+     - 0.777
      -
    * - clk_ch
      - 161 registers
      - slow
-     - 1.143
-     - 1.159
-     - 1.104
-     - 1.196
+     - 1.130
+     - 1.153
+     - 1.091
+     - 1.206
      -
    * - clk_ch
      - 161 registers
      - fast
-     - 0.488
-     - 0.495
-     - 0.471
-     - 0.509
+     - 0.482
+     - 0.489
+     - 0.463
+     - 0.510
      -
    * - clk_reg
      - 130 registers
      - slow
-     - 0.762
-     - 0.784
-     - 0.747
-     - 0.801
+     - 0.745
+     - 0.773
+     - 0.731
+     - 0.797
      -
    * - clk_reg
      - 130 registers
      - fast
-     - 0.316
-     - 0.330
-     - 0.314
-     - 0.343
+     - 0.305
+     - 0.325
+     - 0.309
+     - 0.337
      -
 
 The rows are the project's clock report (``make clock-report``,
-tests/clock/clock_report.tcl) on run L's final database (after the ECO's
-second round, sign-off L2) and on run M's, the release's clean run, which
-reads the same figures (runs/r09), one OpenROAD session
+tests/clock/clock_report.tcl) on run U's final database (after the ECO's
+second round, runs/r11), one OpenROAD session
 for each corner with the func SDC read after the tree, that corner's Liberty
 only (standard cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at
 slow 1.08 V 125 C or fast 1.32 V -55 C) and the flow's extraction at that
 corner's RC (slow with maximum RC, fast with minimum RC, as sign-off's). A
 sink's figure is its late arrival, which includes the func SDC's 5% late
 derate. Registers are the clock pins that OpenSTA's all_registers gives for
-the domain (flip-flops and the lockup latches), and the mean leaves the SRAMs
-out. The derates of 0.95 and 1.05 scale every delay of a tree alike, so a
-sink's latency midway between early and late is its late arrival divided by
-1.05. The column without derate is the register mean divided by 1.05, and the
-port budgets count from it (section "Port timing"). The chip's tree balances
-each interface against that figure of its domain at the corner in use.
+the domain (flip-flops and the lockup latches), and the means leave the SRAMs
+out. The midway column is the registers' mean latency halfway between early
+and late, which carries no derate; the port budgets count from it (section
+"Port timing"), and the chip's tree balances each interface against that
+figure of its domain at the corner in use. It agrees with the sign-off's own
+clock arrival figures of run U to the picosecond (clk_core 2.544 ns at slow).
 
-Clock nets are routed on Metal4 and Metal5 only (doc/specification.rst,
-Floorplan). clk_core's latest sink at slow, 2.825 ns, is over the block's
-target of 2.7 ns (open in signoff/pending, runs/r08 and runs/r09); at fast it is 1.265 ns.
-Run F's figures, which this table replaces, put clk_core's latest sink at
-2.902 ns at slow and 1.337 ns at fast.
+Clock nets are routed on Metal4 and Metal5 only (:doc:`specification`,
+section "Floorplan"). clk_core's latest sink at slow, 2.883 ns, is over the
+block's target of 2.7 ns (open in signoff/pending, runs/r08 to runs/r11); at
+fast it is 1.307 ns. Run M's figures, for the RTL before commit 18fd8fc, put
+it at 2.825 ns at slow and 1.265 ns at fast.
 
 Port timing
 -----------
@@ -415,8 +414,8 @@ latencies over the domain's registers at the corner in use. Both SDC files
 get that pin from ``at_mean_arrival`` in the sign-off helper that they source
 (/opt/signoff/sdc.tcl), and the mean leaves out the macros and clock gates. A
 host input delay of 6.5 ns therefore counts from the clk_host edge at the
-block's mean host register, which comes about 1.650 ns after the edge at the
-clk_host pin at slow in run L (the clock report's 1.733 ns divided by 1.05).
+block's mean host register, which comes about 1.698 ns after the edge at the
+clk_host pin at slow in run U (the clock report's midway mean).
 When the chip clocks its own registers on an interface at the block's mean
 arrival without derate, the budgets hold as written.
 

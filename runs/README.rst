@@ -370,12 +370,12 @@ included.
    * - r11 run U, mouth held to 35% in global placement (6 threads)
      - 5b996bb (flow of 13ea5d1), ECO of b7eb677
      - sign-off (see r11)
-     - +0.255 (placed); +0.053 (after the tree); -1.276, -0.449 repaired (global route); -0.095 (routed, extracted); ECO_FIGURES
+     - +0.255 (placed); +0.053 (after the tree); -1.276, -0.449 repaired (global route); -0.095 (routed, extracted); +0.0838 (final, sign-off); setup -0.095 and +0.118 at the ECO's two rounds
      - 0.0 (placed)
      - +0.035 (after the tree), -0.034 (routed, extracted)
      - 0 (5,095,915 um of wire)
      - 0 markers after 10 passes and after each of three antenna rounds (87, 15, 5 nets over); 2 nets over the ratio after the route stage; ECO: 0 markers, 0 antenna nets
-     - 26,144 cells
+     - 26,136 cells after synthesis, 57.6% routed; SIGNOFF PASS (30 checks); clock report fails on clk_core 2.883 ns
 
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,

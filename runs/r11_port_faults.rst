@@ -136,10 +136,10 @@ func at slow, ns:
      - 0 markers after 10 passes; see below
    * - V (8 threads)
      - 13ea5d1 without the mouth blockage (run Q's placement)
-     - see below
-     -
-     -
-     -
+     - not read
+     - not read
+     - -1.170, -0.696
+     - stopped in detailed routing once run U had routed clean
 
 Run Q's tree stage first stopped on the trunk's fanout check (the west
 strip end would drive 9 branches): placement had put two clock gates in the
@@ -157,6 +157,50 @@ global placement only (the legalizer takes it as a hard one: DPL-0004 on 384
 cells in T's first attempt) left 57% (T, 50%) and 45% (U, 35%) of the mouth
 covered, and the route stage's passes ended with 4 and 0 markers.
 
-4. Open
+4. Run U to sign-off
+--------------------
+
+Run U's route stage ended with 0 markers after its 10 passes and after each
+of its three antenna rounds (87, 15 and 5 nets over the ratio), with 2 nets
+still over. Its first sign-off (commit 5b996bb's ECO) failed three checks:
+9 nets over the antenna ratio (the route stage's 2 and 7 that the ECO's
+first round rerouted without a diode), one capacitance pin
+(scan_lockup_5_638/Q at 339.4 fF against 300, into a buffer that stood far
+from it and that strengthen_drivers passes by), and five crossings from
+read_binary[4] of the FIFOs, which synthesis merged with read_gray[4] (equal
+by Gray coding) once the head FIFOs' read side counts its entries. Commit
+b7eb677 gives the ECO diodes and new wires for the nets over the ratio on
+its input, moves such a buffer beside its driver, and lists the merged bit
+with the Gray pointers. The ECO and sign-off then ran again in run U's build:
+
+::
+
+  eco: before, setup -0.095 ns, hold -0.034 ns, 40 slew and capacitance misses, 2 nets over the antenna ratio
+  eco: 1 buffers moved beside their drivers
+  eco: 115 diodes on 41 touched nets over 150 um or over the antenna ratio
+  eco: 0 router violations left                        (7 nets over the ratio after it)
+  eco: before, setup 0.118 ns, hold 0.019 ns, 2 slew and capacitance misses, 7 nets over the antenna ratio
+  eco: 28 diodes on 9 touched nets over 150 um or over the antenna ratio
+  eco: 0 router violations left                        (0 nets over the ratio after it)
+  SIGNOFF PASS tfi: 30 passed; not applicable: frozen, levels, faults, record
+
+The sign-off (runs/r11_signoff.txt, commit c41f5ee with run U's views
+committed) reads setup +0.0838 ns and hold +0.0893 ns at slow, hold +0.0331
+ns at fast, no electrical miss, DRC and LVS clean, 44.03 mW (clock 19.35),
+IR drop 0.13%. The project's own scripts pass (scan shift through 8 chains
+of 761 and 762 flops, four-state reset, SCE on 6,146 of 6,146, 33 of 33
+late-synchronizer runs, the views within 2.73 ps, the stop-restart figures)
+but the clock report: clk_core 2.883 ns at slow with maximum RC, skew 0.430
+ns (clk_host 1.882, clk_ch 1.206, clk_reg 0.797 ns), so ``make signoff``
+exited non-zero. ``signoff run --release`` was not run on this build.
+
+5. Open
 -------
+
+- clk_core's insertion delay (signoff/pending).
+- Run U's flow differs from the commit it records in its ECO script (the
+  route stage ran at 5b996bb, the ECO and sign-off at b7eb677 and c41f5ee),
+  so no single clean run of one commit has yet been made; the next
+  ``make signoff`` of main repeats it.
+- Run U ran at 6 threads; the README's earlier runs used 8.
 

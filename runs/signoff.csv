@@ -20,22 +20,23 @@ tfi,bench_frames_good,2
 tfi,bench_frames_good_across_clk_ch_stop,2
 tfi,bench_frames_good_across_clk_host_stop,2
 tfi,bench_frames_good_across_clk_reg_stop,2
-tfi,bench_phase_cycles,5216
+tfi,bench_phase_cycles,5201
+tfi,bench_phase_cycles_max,7231
 tfi,bench_rst_ch_resets,2
 tfi,bench_rst_core_resets,1
 tfi,bench_rst_host_resets,2
 tfi,bench_rst_reg_resets,2
-tfi,bench_stop_restart_core_cycles,40506
-tfi,cell_area_um2,760747
+tfi,bench_stop_restart_core_cycles,40675
+tfi,cell_area_um2,781177
 tfi,core_area_um2,3.4382e+06
 tfi,die_area_um2,3.51878e+06
-tfi,excepted_endpoints,1304
+tfi,excepted_endpoints,1307
 tfi,exceptions,20
-tfi,hold_slack_ns,0.024394
+tfi,hold_slack_ns,0.033084
 tfi,max_delays_ns,8.695
 tfi,period_ns,8.695
-tfi,power_mw,41.1551
-tfi,setup_slack_ns,0.101252
-tfi,synth_cells,25282
-tfi,timed_endpoints,27157
-tfi,wire_length_um,4.08876e+06
+tfi,power_mw,44.026
+tfi,setup_slack_ns,0.083821
+tfi,synth_cells,26136
+tfi,timed_endpoints,27617
+tfi,wire_length_um,4.21814e+06

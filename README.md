@@ -8,61 +8,65 @@ columns, and streams sync blocks with RS(72,64) parity, a header and a
 scrambler to four write heads. It is one flat block, `tfi`, in IHP SG13G2 at
 115 MHz on clk_core (slow corner, 1.08 V, 125 C).
 
-The block is not signed off. Run M, one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder,
-reads SIGNOFF PASS in func and shift, and `signoff run signoff/tfi.toml
---release` was run on its build (see Release 1.0). The one open target is
-clk_core's insertion delay, 2.825 ns against 2.7 ns in run M. The sign-off
-command does not measure it, but the project's own clock report fails on it,
-so `make signoff` exits non-zero, and the target stands in
-`signoff/pending`. Release 1.1, which is to close it, is not made: run P
-(runs/r10) meets it on its routed layout (2.345 ns) but does not route clean.
+The block is not signed off. Its RTL was changed for three faults at the
+ports and a frame start that underran with a late synchronizer (commits
+18fd8fc and 3d24c0c, runs/r11), and the block was laid out again. Run U, the
+new layout, reads **SIGNOFF PASS** in func and shift, 30 checks passed
+(frozen, levels, faults and record not applicable; runs/r11_signoff.txt),
+and every one of the project's own scripts passes on it but the clock
+report: clk_core's insertion delay is 2.883 ns at slow with maximum RC
+against 2.7 ns, so `make signoff` exits non-zero, and the target stands in
+`signoff/pending`. Release 1.0 (run M) is the layout of the RTL before the
+change.
 
-![routed layout of run M, clock nets drawn](runs/tfi_routed.png)
+![routed layout of run U, clock nets drawn](runs/tfi_routed.png)
 
 ## Targets and results
 
-Run M (runs/r09) is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
-a clean checkout of commit 75db60b into an empty build folder: synthesis to
-GDS, the ECO's two rounds, the views, the whole sign-off in both modes and
-the project's own scripts in one invocation. Commit 75db60b holds the same
-flow, constraints, RTL and views as the release commit. Run M repeats run L
-(runs/r08) to the last digit at every stage: the same final timing, the same
-views byte for byte and the same sign-off record, so the figures below that
-name run L or sign-off L2 are run M's too. Function figures are the same
-runs' sign-off checks.
+Run U (runs/r11) is `make signoff THREADS=6 SIGNOFF_FLAGS=--record` from a
+clone of commit 5b996bb beside the project with its own empty build folder,
+through the route stage; the ECO's two rounds, the final database, the
+views and the sign-off were then run again in that build at commit c41f5ee,
+at commits b7eb677 and c41f5ee, whose flow, constraints, RTL, testbench
+and views main keeps (commit 5b996bb's flow equals main's but for the ECO
+script of b7eb677, and its testbench lacks the underrun run of 2965a72). The RTL is that of commit
+3d24c0c. Function figures are the same sign-off's checks.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run M (75db60b), as sign-off L2 |
-| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, commit 2965a72 |
-| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,506 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run M (75db60b), as sign-off L2 |
-| coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | run M (75db60b), as sign-off L2 |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run M (75db60b), as sign-off L2 |
-| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,282 cells after synthesis (sign-off's count), 38,920 routed instances without fill cells, LANES 8 | run M (75db60b) |
-| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run M (75db60b) (floorplan.tcl since eb96e47) |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 57.1% routed | run M (75db60b), `make clock-report` |
-| setup at slow, func | 8.695 ns, slack not negative | +0.1013 ns (worst at slow, func); run K -0.1103 ns (1 endpoint), run F -0.695 ns (114) | run M (75db60b), as sign-off L2 |
-| flow against sign-off | within 25 ps in each mode and corner | at most 13.8 ps (func fast setup 2.6666 against 2.6528 ns, an output port); the other seven figures within 0.1 ps | run M (75db60b), `make report` and its sign-off, as run L |
-| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.0561 ns slow, +0.0488 typical, +0.0244 fast) | run M (75db60b), as sign-off L2 |
-| routing | no violation | none (4 markers after the route stage, 0 after the ECO) | run M (75db60b), as sign-off L2 |
-| antenna | ratio at most 200 | none over (run K: 17 nets) | run M (75db60b), as sign-off L2 |
-| DRC, LVS | clean | DRC clean; LVS clean | run M (75db60b), as sign-off L2 |
-| clocks | built tree, clock slew at typical at most 150 ps, port skew | met | run M (75db60b), as sign-off L2 |
-| electrical | Liberty's slew, capacitance and fanout (8) | none over at any corner (worst capacitance 299.6 fF against 300, worst slew 2.29 ns against 2.507, fanout 8); L1: 2 capacitance pins (305.7 and 304.2 fF against 300); run K 1,132 slew, 413 capacitance and 1 fanout pin | run M (75db60b), as sign-off L2 |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock, frozen, levels, faults, record not applicable); L1 was SIGNOFF FAIL on stale pending rows and views and two capacitance pins | run M (75db60b), runs/r09_signoff.txt; as sign-off L2 |
-| power | from the workload, 95% of pins annotated | 41.16 mW (clock 17.19, sequential 15.27, macros 4.77, combinational 3.92) | run M (75db60b), as sign-off L2 |
-| static IR drop | 2.5% per rail | 0.11% (1.35 mV, VSS) | run M (75db60b), as sign-off L2 |
-| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core insertion 2.825 ns (misses 2.7) and skew 0.521 ns; clk_host 1.784, 0.189; clk_ch 1.196, 0.053; clk_reg 0.801, 0.039; at fast clk_core 1.265, 0.239 (run K: 2.905, 0.630 at slow) | `make clock-report` on the extracted final layout at maximum RC, run M (75db60b) |
-| scan shift | every chain shifts | 8 chains of 750 and 751 flops, 2,285 shift cycles | `make scan-sim`, final netlist, run M (75db60b) |
-| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run M (75db60b) |
-| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,054 of 6,054 | `make shift-sce`, final netlist, run M (75db60b) |
-| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 30 of 30 (10 runs, 3 seeds) | `make late-sync`, run M (75db60b) |
-| timing models | within 5 ps of the block at 24 ports | worst 1.63 ps at slow, 2.44 ps at fast | `make views-check`, run M (75db60b) |
+| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run U |
+| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, run U |
+| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,675 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run U |
+| coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | run U |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run U |
+| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 26,136 cells after synthesis, 23,921 logic cells (sign-off's count), 40,203 placed instances, LANES 8 | run U |
+| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run U (floorplan.tcl since eb96e47) |
+| utilization | 52% at the floorplan | 57.6% routed | run U, `make clock-report` |
+| setup at slow, func | 8.695 ns, slack not negative | +0.0838 ns (worst at slow, func) | run U |
+| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.0893 ns slow, +0.0612 typical, +0.0331 fast) | run U |
+| routing | no violation | none (0 markers after the route stage and after the ECO) | run U |
+| antenna | ratio at most 200 | none over (2 nets after the route stage, 7 after the ECO's first round, 0 after its second) | run U |
+| DRC, LVS | clean | DRC clean (density not checked); LVS clean | run U |
+| clocks | built tree, clock slew at typical at most 150 ps, port skew | met (clock slew 71.5 ps, port skew 0.139 ns) | run U |
+| electrical | Liberty's slew, capacitance and fanout (8) | none over at any corner | run U |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels, faults, record not applicable) | run U, runs/r11_signoff.txt |
+| power | from the workload, 95% of pins annotated | 44.03 mW (clock 19.35, sequential 15.69, macros 4.77, combinational 4.21); run M 41.16 (clock 17.19) | run U |
+| static IR drop | 2.5% per rail | 0.13% (1.51 mV) | run U |
+| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core insertion 2.883 ns (misses 2.7) and skew 0.430 ns; clk_host 1.882, 0.179; clk_ch 1.206, 0.076; clk_reg 0.797, 0.052; at fast clk_core 1.307, 0.209 | `make clock-report` on the extracted final layout at maximum RC, run U |
+| scan shift | every chain shifts | 8 chains of 761 and 762 flops, 2,318 shift cycles | `make scan-sim`, final netlist, run U |
+| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run U |
+| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,146 of 6,146 | `make shift-sce`, final netlist, run U |
+| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 33 of 33 (11 runs, 3 seeds) | `make late-sync`, run U |
+| timing models | within 5 ps of the block at 24 ports | worst 2.73 ps at slow, 2.65 ps at fast (70 figures) | `make views-check`, run U |
+
+The flow's own final timing (`make report`, run U) reads func setup +0.0838
+ns at slow and +2.6694 at fast, hold +0.0893 and +0.0331 ns, against the
+sign-off's +0.083821, +2.651245, +0.08929 and +0.033084: at most 18.2 ps
+apart (fast setup), within the 25 ps allowed.
 
 ## Release 1.0
 
-Release 1.0 is commit aca3364. Its flow, constraints, RTL and views are
+Release 1.0 is commit aca3364, the layout of the RTL before commit 18fd8fc. Its flow, constraints, RTL and views are
 those of commit 75db60b (aca3364 reverts the tree change of bc97304 and adds
 records), and run M is one `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 from a clean checkout of 75db60b into an empty build folder. Its sign-off reads
@@ -120,41 +124,42 @@ ports (doc/integration.rst, Views).
 
 ## Status
 
-Sign-off passes in both modes on run M, the clean run of the release
-commit (runs/r09), and on run L (runs/r08), which it repeats. The drivers of the long
-bank buses are made stronger where they stand, at placement, after global
-route and in the ECO, which took run K's 1,132 slew and 413 capacitance
-misses to none without spreading buffers over the channels. Clock nets are
+Sign-off passes in both modes on run U, the layout of the mended RTL
+(runs/r11), as it did on run M for Release 1.0 (runs/r09). The route
+stage's markers, which had gathered in every run since F at the mouth of the
+channel of banks 4 and 5 in the west band, are gone: global placement holds
+that mouth to 35% density (place.tcl), and the route stage ended with no
+marker. The ECO now also gives diodes and new wires to the nets over the
+antenna ratio on its input, and moves a buffer that stands far from its
+driver beside it. The drivers of the long bank buses are made stronger where
+they stand, at placement, after global route and in the ECO. Clock nets are
 routed on Metal4 and Metal5 and the clock gates hang on branches by channel,
-which brought clk_core's skew within 0.6 ns;
-its insertion delay is the one target still missed. The route stage repeats
-its antenna round until no net is over, and the ECO locks unchanged cells
-in legalization and runs in two rounds. The flow's extracted timing matches
-sign-off's within 14 ps in every mode and corner. The CI run (`.ci/run`)
-covers the function checks, the flow through placement with the early
-sign-off, the floorplan check, the late-synchronizer bench runs and the
-bad-input cases of the project's own checks.
+which keeps clk_core's skew within 0.6 ns; its insertion delay is the one
+target still missed. The CI run (`.ci/run`) covers the function checks, the
+flow through placement with the early sign-off, the floorplan check, the
+late-synchronizer bench runs and the bad-input cases of the project's own
+checks.
 
-Known weaknesses, not yet mended: the ECO reads the routed extraction of a
-database in which about 500 nets share a cell's name (names.tcl renames
-them only in the final database), so OpenSTA warns (STA-1652) on their
-nodes; a trial that renamed them first read the same 63 misses and the same
-worst slack, so run L's figures did not change. The tree changes of commit
-bc97304 (flat trees for wide clock gates, a buffer per half strip, root and
-clock mux by the west strip, clock layers calibrated on run L) took clk_core's
-insertion to 2.391 ns on run N's final layout, but left Metal5 shorts in
-the 9 um channel between banks 5 and 6 that neither the route stage nor the
-ECO cleared (runs/r09). Run P put them back with global route's Metal5
-capacity lowered in the two 9 um channels, and those channels then routed
-clean; but its antenna rounds left 287 markers at the mouth of the channel
-of banks 4 and 5 in the west band, where the address fence leaves the west
-band's cells for those banks 53 um of height beside the strip, and the ECO,
-which now also repairs the route stage's markers with new guides for their
-nets (commit c102a88), took them to 60 and, with new guides for those nets, back up to 88 and 117. Both commits are reverted on main, whose
-flow builds Release 1.0's layout (run M). The next attempt moves the
-address fence off the channel mouths (trial W: the mouth's densest bin 101%
-at placement against 117%; its route stage stopped on EST-0104 in the
-repair after global route, not yet understood) (runs/r10).
+Known weaknesses, not yet mended:
+
+- clk_core's insertion delay, 2.883 ns at slow on run U (2.825 on run M).
+  The tree of commit bc97304 took it to 2.391 ns on run N and 2.345 ns on
+  run P, but neither routed clean (runs/r09, runs/r10).
+- The ECO reads the routed extraction of a database in which about 500 nets
+  share a cell's name (names.tcl renames them only in the final database),
+  so OpenSTA warns (STA-1652) on their nodes.
+- A core reset within two clk_core cycles after the core acknowledges a
+  channel reset can take the channel side's cleared drain toggles as drain
+  marks of the frame that was in readout, which could then be reported good
+  though cut (reasoned from the RTL, not seen in a run).
+- The fault of a fill cut by a protocol error one cycle before the other
+  buffer's frame drains (the second way to free both buffers on consecutive
+  cycles) needs cycle-exact core timing that the ports do not give, so no
+  bench run reaches it; the mend covers it by construction.
+- Scripts of earlier attempts that the current flow does not use stay in
+  the history only: the ECO's marker repair and route-stage Metal5 channel
+  adjustment of commits 446ad69 and c102a88 (reverted at 25b3585), and the
+  address fence over banks 3 and 4 of runs R and S (runs/r11).
 
 ## Documents
 
