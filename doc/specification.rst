@@ -9,7 +9,7 @@ streams the tracks as sync blocks with C1 parity, a header and a scrambler to
 four write heads. It is one flat block in IHP SG13G2, timed at 115 MHz on
 clk_core (slow corner, 1.08 V, 125 C). It is not signed off. Its one open
 target is clk_core's insertion delay in the project's own clock report,
-2.825 ns against 2.7 ns in run M. The ports and registers are given in
+2.883 ns against 2.7 ns in run U. The ports and registers are given in
 :doc:`interface`.
 
 Frame format
