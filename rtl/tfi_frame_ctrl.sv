@@ -103,13 +103,24 @@ module tfi_frame_ctrl (
   assign c3_done = pass_done && (state[pass_buffer] == C3);
   assign c2_done = pass_done && (state[pass_buffer] == C2);
 
-  // a frame that was in readout when the core was reset stays open until the channel
-  // side acknowledges the reset, after which it sends no drain mark, and is reported
-  // good if every head drained it
+  // a frame that was in readout when the core was reset is decided four cycles after the
+  // reset ends, without waiting for clk_ch: a drain mark sent before the reset pin fell has
+  // passed the receiver's synchronizer by then. it is reported good if every head drained it
   logic [1:0] orphan;
   logic       orphan_ready;
+  logic [1:0] orphan_wait;
 
   assign orphan = read_open & ~is_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      orphan_wait <= '0;
+    end else if (!orphan_ready) begin
+      orphan_wait <= orphan_wait + 2'd1;
+    end
+  end
+
+  assign orphan_ready = orphan_wait == 2'd3;
 
   // readout start, oldest full frame first
   logic read_go;
@@ -143,7 +154,6 @@ module tfi_frame_ctrl (
   // flight. the channel side clears its toggles a clk_ch cycle after its acknowledge
   // rises, so marks are taken only before that acknowledge arrives here
   logic side_clear_sync;
-  logic side_clear_seen;
 
   tfi_sync u_side_clear_sync (
     .clk   (clk),
@@ -155,14 +165,10 @@ module tfi_frame_ctrl (
   always_ff @(posedge clk or negedge queue_rst_n) begin
     if (!queue_rst_n) begin
       drain_seen <= '0;
-      side_clear_seen <= 1'b0;
     end else begin
       drain_seen <= drain_sync;
-      side_clear_seen <= side_clear_sync;
     end
   end
-
-  assign orphan_ready = side_clear_seen || !ch_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
