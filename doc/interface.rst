@@ -194,7 +194,8 @@ Protocol errors
      - the frame is cut and later words are dropped up to the next host_first
 
 Each case increments PROTOCOL_ERRORS and sets IRQ_STATUS.error. A word that
-meets several cases counts once. A cut frame gets one report with
+meets several cases counts once, but host_first with host_last while a frame
+is open counts twice, once for each frame that it cuts. A cut frame gets one report with
 host_done_cut high, like a frame cut by a reset.
 
 Frame reports
@@ -402,7 +403,8 @@ reported as below.
      - Every frame accepted and not yet reported good is cut, and each is
        reported cut once the reset ends and clk_host runs. A frame whose
        last symbol had been taken by the channel before the reset is
-       reported good.
+       reported good. A frame whose last symbol is taken after the reset
+       pin falls, before ch_valid falls, may be reported good or cut.
      - host_ready, ch_valid and reg_ack fall within four cycles of their own
        clocks. Registers return to their reset values, and so do the
        counters.

@@ -422,12 +422,15 @@ synchronizer, its copy of each toggle, the tags of the frames in the store,
 their drain marks and the order of the two buffers are reset only when
 rst_core_n and rst_host_n are low together, as the report queue is, so that
 a mark sent just before a core reset is still received. A frame that was in
-readout when the core was reset is decided once the channel side
-acknowledges the core's request, after which it sends no further mark: its
-result is queued as good if every head had drained it, and otherwise it is
-left to the reset's report, which gives it as cut. Because the channel side
-clears its toggles one clk_ch cycle after it raises that acknowledge, the
-receiver takes no mark once the acknowledge reaches it. After a channel
+readout when the core was reset is decided four clk_core cycles after the
+core's reset ends, whether clk_ch runs or not. A mark sent before the reset
+pin fell has passed the receiver's two-flop synchronizer by then. The
+frame's result is queued as good if every head had drained it, and otherwise
+it is left to the reset's report, which gives it as cut. Until the frame is
+decided, no fill starts and the END message is held. Because the channel
+side clears its toggles one clk_ch cycle after it raises its acknowledge of
+the core's request, the receiver takes no mark once that acknowledge reaches
+it. After a channel
 reset the receiver takes marks until two cycles after the core acknowledges
 it, and the channel side clears its toggles later than that.
 
@@ -459,7 +462,8 @@ and dropped host_ready, ch_valid and reg_ack off their clock edges on a peer's
 reset. Both are replaced by the handshake above: each side clears on its own
 edges, and a port output falls on its own clock two to four cycles after the
 peer's reset. Transfers taken in those cycles belong to frames that the reset
-cuts, and are reported so.
+cuts, except as the table in :doc:`interface`, section "Resets", gives for a
+frame's last symbol.
 
 Floorplan
 ---------
