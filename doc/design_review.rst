@@ -247,8 +247,8 @@ Faults at the ports after layout
        was reported cut.
      - breaks function
      - The drain receiver, the tags and drain marks of the frames in readout
-       keep the records' reset, and such a frame is decided once the channel
-       side acknowledges the core's reset.
+       keep the records' reset, and such a frame is decided four clk_core
+       cycles after the core's reset ends.
      - bench run ``reset_core`` (rst_core_n 1 to 25 ns after the last
        symbol)
    * - P4
@@ -258,3 +258,12 @@ Faults at the ports after layout
      - A head between frames takes the next frame's first symbol only with
        four symbols in its FIFO.
      - ``make late-sync`` (every bench run, synchronizer seeds 1 to 3)
+   * - P5
+     - A frame in readout at a core reset was decided only once the channel
+       side acknowledged the reset. With clk_ch stopped, no frame was
+       reported, host_ready stayed low and no frame was taken until clk_ch
+       restarted.
+     - breaks function
+     - Such a frame is decided four clk_core cycles after the core's reset
+       ends, whether clk_ch runs or not.
+     - bench run ``reset_core`` (rst_core_n while clk_ch is stopped)

@@ -505,7 +505,9 @@ clk_core carries the clear handshake of every crossing, hence its rule in the
 table. A stopped clock holds its domain as it was. A peer's reset that falls
 while a clock is stopped takes effect on that domain's first edges after the
 restart, before any transfer, and the running side of the crossing stays
-closed until then. rst_core_n and rst_host_n low together clear the records of
+closed until then. A core reset while clk_ch is stopped still reports every
+listed frame, raises host_ready and lets new frames into the store, and their
+readout waits for clk_ch. rst_core_n and rst_host_n low together clear the records of
 accepted frames. What each reset does to frames and ports, and how soon each
 interface works again, is given in :doc:`interface`, section "Resets".
 clk_test is used only in shift (section "Scan").
