@@ -1700,8 +1700,11 @@ module tfi_tb;
     if (after_stop.report_cut)
       fail("frame sent after a core reset with clk_ch stopped reported cut");
 
-    // core resets 1 to 25 ns after the last head takes a frame's last symbol
+    // core resets with clk_ch stopped until a new frame is in the store
     host_gap_percent = 0;
+    reset_with_channel_stopped();
+
+    // core resets 1 to 25 ns after the last head takes a frame's last symbol
     reset_after_drain(1.0);
     reset_after_drain(random_ns(2.0, 9.0));
     reset_after_drain(random_ns(9.0, 16.0));
@@ -1736,6 +1739,121 @@ module tfi_tb;
     if (drained.reports != 1 || drained.report_cut)
       fail($sformatf("frame %0d drained %0.2f ns before rst_core_n: %0d reports, cut %0d", drained.index, offset,
                      drained.reports, drained.report_cut));
+  endtask
+
+  // The core leaves reset within 3 clk_host cycles, the report crossing reopens within 12 more
+  // and each of at most seven records takes 8, as after rst_host_n. None of it waits for clk_ch.
+  localparam int CORE_REPORT_CYCLES = 71;
+
+  function automatic int reported_count(frame_record list [$]);
+    int count = 0;
+    foreach (list[i])
+      if (list[i].reports > 0)
+        count++;
+    return count;
+  endfunction
+
+  // rst_core_n delay ns into a clk_ch stop, then a new frame into the store before clk_ch restarts
+  task automatic reset_and_refill(realtime delay, string what, output frame_record taken);
+    frame_record listed [$];
+    logic [31:0] value;
+    int edges;
+    wait_ns(delay);
+    foreach (frames[i])
+      if (frames[i].first_taken && frames[i].reports == 0)
+        listed.push_back(frames[i]);
+    reset_pulse(DOMAIN_CORE, random_ns(20.0, 320.0));
+
+    // reports and host_ready
+    for (edges = 0; edges < 2000; edges++) begin
+      if (host_ready && reported_count(listed) == listed.size())
+        break;
+      @(posedge clk_host);
+      #0.1;
+    end
+    if (!host_ready || reported_count(listed) != listed.size())
+      fail($sformatf("%s: %0d of %0d listed frames reported, host_ready %0b, %0d clk_host cycles after rst_core_n",
+                     what, reported_count(listed), listed.size(), host_ready, edges));
+    else if (edges > CORE_REPORT_CYCLES)
+      fail($sformatf("%s: listed frames reported and host_ready high %0d clk_host cycles after rst_core_n, limit %0d",
+                     what, edges, CORE_REPORT_CYCLES));
+    note($sformatf("%s: %0d listed frames, %0d reported and host_ready %0b after %0d clk_host cycles", what,
+                   listed.size(), reported_count(listed), host_ready, edges));
+    foreach (listed[i]) begin
+      bit drained = listed[i].heads_done == HEADS;
+      if (listed[i].reports > 0 && listed[i].report_cut == drained)
+        fail($sformatf("%s: frame %0d, drained from %0d heads, reported %s", what, listed[i].index,
+                       listed[i].heads_done, listed[i].report_cut ? "cut" : "good"));
+    end
+
+    // new frame
+    taken = new_frame();
+    send_frame(taken);
+    wait_first_taken(taken, FRAME_WORDS, 20000.0, {what, ", frame sent after the reset"});
+    wait_ns(2000.0);
+    reg_read(REG_STATUS, value);
+    if (value[2] || value[1:0] == 2'b00)
+      fail($sformatf("%s: STATUS %08h once a frame was taken whole", what, value));
+    #(random_ns(0.0, ch_period));
+    start_clock(DOMAIN_CH);
+  endtask
+
+  // Each frame taken after a reset is read out once clk_ch restarts. The first is the frame that
+  // drains just before the second stop. Head 0 goes past symbol 3,400 of the frame it is sending
+  // before a mid-frame stop, by which time the frame behind has finished its passes.
+  task automatic reset_with_channel_stopped();
+    frame_record ahead;
+    frame_record stored;
+    frame_record receiving;
+    frame_record after_reset [3];
+
+    // frames on the heads, stored and received
+    ahead = new_frame();
+    stored = new_frame();
+    receiving = new_frame();
+    send_frame(ahead);
+    send_frame(stored);
+    send_frame(receiving);
+    wait_position(ahead, 0, 3400 + $urandom_range(800), 200000.0, "clk_ch stop in mid-frame");
+    if (stage_of(stored) != STAGE_STORED || stage_of(receiving) != STAGE_RECEIVING)
+      fail("clk_ch stop in mid-frame not set up as intended");
+    #(random_ns(0.0, ch_period));
+    stop_clock(DOMAIN_CH);
+    reset_and_refill(random_ns(100.0, 3000.0), "rst_core_n with clk_ch stopped in mid-frame", after_reset[0]);
+
+    // stop right after a drain, next frame in readout
+    stored = new_frame();
+    receiving = new_frame();
+    send_frame(stored);
+    send_frame(receiving);
+    wait_drained(after_reset[0], 300000.0, "clk_ch stop after a drain");
+    #(random_ns(0.0, 10.0));
+    stop_clock(DOMAIN_CH);
+    if (!(stage_of(stored) inside {STAGE_STORED, STAGE_ON_HEADS}) || stage_of(receiving) != STAGE_RECEIVING)
+      fail("clk_ch stop after a drain not set up as intended");
+    reset_and_refill(random_ns(100.0, 3000.0), "rst_core_n with clk_ch stopped after a drain", after_reset[1]);
+    if (after_reset[0].reports != 1 || after_reset[0].report_cut)
+      fail($sformatf("frame %0d, taken with clk_ch stopped and drained, not reported good", after_reset[0].index));
+
+    // reset long after the stop
+    ahead = new_frame();
+    stored = new_frame();
+    receiving = new_frame();
+    send_frame(ahead);
+    send_frame(stored);
+    send_frame(receiving);
+    wait_reported(after_reset[1], 250000.0, "frame taken with clk_ch stopped");
+    if (after_reset[1].report_cut)
+      fail($sformatf("frame %0d, taken with clk_ch stopped, reported cut", after_reset[1].index));
+    wait_position(ahead, 0, 3400 + $urandom_range(800), 250000.0, "long clk_ch stop");
+    if (stage_of(stored) != STAGE_STORED || stage_of(receiving) != STAGE_RECEIVING)
+      fail("long clk_ch stop not set up as intended");
+    #(random_ns(0.0, ch_period));
+    stop_clock(DOMAIN_CH);
+    reset_and_refill(random_ns(3000.0, 6000.0), "rst_core_n long after clk_ch stopped", after_reset[2]);
+    wait_reported(after_reset[2], 250000.0, "frame taken with clk_ch stopped");
+    if (after_reset[2].report_cut)
+      fail($sformatf("frame %0d, taken with clk_ch stopped, reported cut", after_reset[2].index));
   endtask
 
   // random clock stops and resets
@@ -2040,7 +2158,7 @@ module tfi_tb;
       "stop_restart": watchdog_ns = 450000.0;
       "gate_hold": watchdog_ns = 1500000.0;
       "reset_ch": watchdog_ns = 3000000.0;
-      "reset_core": watchdog_ns = 2500000.0;
+      "reset_core": watchdog_ns = 3000000.0;
       default: ;
     endcase
 
