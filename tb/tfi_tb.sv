@@ -1624,6 +1624,8 @@ module tfi_tb;
     frame_record first_stored;
     frame_record second_stored;
     frame_record after_stop;
+    frame_record drained;
+    realtime offset;
     logic [31:0] value;
     bit completed;
 
@@ -1710,6 +1712,21 @@ module tfi_tb;
     reset_after_drain(random_ns(9.0, 16.0));
     reset_after_drain(random_ns(16.0, 24.0));
     reset_after_drain(25.0);
+
+    // the same with clk_ch stopped before the reset, within a cycle of the drain
+    drained = new_frame();
+    send_frame(drained);
+    stop_after_drain(drained, random_ns(0.05, 0.9), 1.0, random_ns(2.0, 5.0), drained);
+    offset = random_ns(2.0, 9.0);
+    stop_after_drain(drained, random_ns(0.05, offset - 0.05), offset, random_ns(20.0, 100.0), drained);
+    offset = random_ns(9.0, 19.0);
+    stop_after_drain(drained, random_ns(0.05, offset - 0.05), offset, random_ns(20.0, 100.0), drained);
+    offset = random_ns(21.0, 24.0);
+    stop_after_drain(drained, random_ns(ch_period + 0.05, offset - 0.05), offset, random_ns(20.0, 100.0), drained);
+    stop_after_drain(drained, ch_period + random_ns(0.05, 1.0), 25.0, random_ns(20.0, 100.0), drained);
+    wait_reported(drained, 300000.0, "frame sent after the last clk_ch restart");
+    if (drained.report_cut)
+      fail($sformatf("frame %0d, sent after the last clk_ch restart, reported cut", drained.index));
   endtask
 
   task automatic reset_after_drain(realtime offset);
@@ -1753,18 +1770,15 @@ module tfi_tb;
     return count;
   endfunction
 
-  // rst_core_n delay ns into a clk_ch stop, then a new frame into the store before clk_ch restarts
-  task automatic reset_and_refill(realtime delay, string what, output frame_record taken);
-    frame_record listed [$];
-    logic [31:0] value;
-    int edges;
-    wait_ns(delay);
+  function automatic void list_unreported(ref frame_record listed [$]);
     foreach (frames[i])
       if (frames[i].first_taken && frames[i].reports == 0)
         listed.push_back(frames[i]);
-    reset_pulse(DOMAIN_CORE, random_ns(20.0, 320.0));
+  endfunction
 
-    // reports and host_ready
+  // from the end of a core reset, each listed frame reported good if it had drained and cut if not
+  task automatic expect_core_reports(frame_record listed [$], string what);
+    int edges;
     for (edges = 0; edges < 2000; edges++) begin
       if (host_ready && reported_count(listed) == listed.size())
         break;
@@ -1785,6 +1799,16 @@ module tfi_tb;
         fail($sformatf("%s: frame %0d, drained from %0d heads, reported %s", what, listed[i].index,
                        listed[i].heads_done, listed[i].report_cut ? "cut" : "good"));
     end
+  endtask
+
+  // rst_core_n delay ns into a clk_ch stop, then a new frame into the store before clk_ch restarts
+  task automatic reset_and_refill(realtime delay, string what, output frame_record taken);
+    frame_record listed [$];
+    logic [31:0] value;
+    wait_ns(delay);
+    list_unreported(listed);
+    reset_pulse(DOMAIN_CORE, random_ns(20.0, 320.0));
+    expect_core_reports(listed, what);
 
     // new frame
     taken = new_frame();
@@ -1854,6 +1878,58 @@ module tfi_tb;
     wait_reported(after_reset[2], 250000.0, "frame taken with clk_ch stopped");
     if (after_reset[2].report_cut)
       fail($sformatf("frame %0d, taken with clk_ch stopped, reported cut", after_reset[2].index));
+  endtask
+
+  // The drained frame takes its last symbol at a clk_ch edge, clk_ch stops stop ns later and
+  // rst_core_n falls offset ns after that edge. Its drain mark is still in flight when the reset
+  // is short, and it must still be reported good before clk_ch restarts. The frame sent after the
+  // restart is returned so that the next call can drain it.
+  task automatic stop_after_drain(frame_record drained, realtime stop, realtime offset, realtime width,
+                                  output frame_record next);
+    frame_record stored;
+    frame_record receiving;
+    frame_record listed [$];
+    realtime last_edge = 0.0;
+    realtime start;
+    string what;
+    what = $sformatf("rst_core_n %0.2f ns after a drain, %0.2f ns low, clk_ch stopped %0.2f ns after the drain",
+                     offset, width, stop);
+    stored = new_frame();
+    receiving = new_frame();
+    send_frame(stored);
+    send_frame(receiving);
+
+    // last symbol on the last head
+    start = $realtime;
+    while (drained.heads_done < HEADS) begin
+      @(posedge clk_ch);
+      last_edge = $realtime;
+      #0.01;
+      if ($realtime - start > 300000.0) begin
+        fail($sformatf("%s: frame %0d finished on %0d heads", what, drained.index, drained.heads_done));
+        break;
+      end
+    end
+    if (drained.reports != 0 || !(stage_of(stored) inside {STAGE_STORED, STAGE_ON_HEADS}) ||
+        stage_of(receiving) != STAGE_RECEIVING)
+      fail($sformatf("%s: not set up as intended", what));
+
+    // stop, then reset
+    wait_ns(last_edge + stop - $realtime);
+    stop_clock(DOMAIN_CH);
+    wait_ns(last_edge + offset - $realtime);
+    list_unreported(listed);
+    reset_pulse(DOMAIN_CORE, width);
+    expect_core_reports(listed, what);
+    if (drained.reports != 1 || drained.report_cut)
+      fail($sformatf("%s: frame %0d reported %0d times, cut %0b, with clk_ch stopped", what, drained.index,
+                     drained.reports, drained.report_cut));
+
+    // restart and a new frame
+    wait_ns(random_ns(0.0, ch_period));
+    start_clock(DOMAIN_CH);
+    next = new_frame();
+    send_frame(next);
   endtask
 
   // random clock stops and resets
@@ -2158,7 +2234,7 @@ module tfi_tb;
       "stop_restart": watchdog_ns = 450000.0;
       "gate_hold": watchdog_ns = 1500000.0;
       "reset_ch": watchdog_ns = 3000000.0;
-      "reset_core": watchdog_ns = 3000000.0;
+      "reset_core": watchdog_ns = 4000000.0;
       default: ;
     endcase
 
