@@ -29,7 +29,7 @@ export BUILD_DIR = $(abspath $(BUILD))
 export SDC_FILE := $(abspath $(SDC_FILE))
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
-.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff calibrate routed-picture clean FORCE
+.PHONY: all synth floorplan grid place place-checks congestion picture check early cts route eco report gds views signoff calibrate calibrate-clock routed-picture clean FORCE
 .PHONY: ci-function ci-place ci-early ci-floorplan
 all: place congestion picture check
 
@@ -62,7 +62,7 @@ $(eval $(call inputs,place,$(BUILD)/2_grid.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wi
 $(eval $(call inputs,place_checks,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/check_place.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)))
 $(eval $(call inputs,congestion,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/congestion.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
 $(eval $(call inputs,picture,$(BUILD)/3_place.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)/shrink_image.py))
-$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/clock_rc.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk.tcl $(SCRIPTS)/summary.tcl $(SDC_FILE)))
 # a setting that a stage reads from the environment joins its inputs as a file
 $(BUILD)/route_settings.txt: FORCE
 	@mkdir -p $(@D)
@@ -168,6 +168,16 @@ calibrate:
 	  $(OPENROAD) $(SCRIPTS)/calibrate.tcl > $(BUILD)/logs/calibrate.log 2>&1 || { tail -20 $(BUILD)/logs/calibrate.log; false; }
 	python3 flow/calibrate.py $(CALIBRATE_BUILD)/final_slow.spef $(BUILD)/calibrate/placement.spef \
 	  $(BUILD)/calibrate/groute.spef $(BUILD)/calibrate/clock_nets.txt $(SCRIPTS)/wire_rc.tcl
+
+# the clock layers' figures scaled to a routed layout's clock nets: regenerates
+# flow/scripts/clock_rc.tcl from CALIBRATE_BUILD, by hand like calibrate
+calibrate-clock:
+	@test -f $(CALIBRATE_BUILD)/final.odb -a -f $(CALIBRATE_BUILD)/final_slow.spef || { echo "$@: no final.odb and final_slow.spef in $(CALIBRATE_BUILD)"; exit 1; }
+	mkdir -p $(BUILD)/calibrate $(BUILD)/logs
+	BUILD_DIR=$(abspath $(CALIBRATE_BUILD)) CALIBRATE_DB=final.odb CALIBRATE_DIR=$(abspath $(BUILD))/calibrate \
+	  $(OPENROAD) $(SCRIPTS)/calibrate_clock.tcl > $(BUILD)/logs/calibrate_clock.log 2>&1 || { tail -20 $(BUILD)/logs/calibrate_clock.log; false; }
+	python3 flow/calibrate.py clock-layers $(CALIBRATE_BUILD)/final_slow.spef $(BUILD)/calibrate/clock_layers.spef \
+	  $(BUILD)/calibrate/clock_nets.txt $(SCRIPTS)/clock_rc.tcl
 
 # the final layout with its routed clock nets, for the README (run by hand after make signoff);
 # the database is read as it stands, since a prerequisite on it would start the stages again

@@ -21,14 +21,18 @@ source $platform_dir/setRC.tcl
 # the clock nets are routed on Metal4 and Metal5 (route.tcl), whose resistance is a quarter to a
 # half of Metal2's and Metal3's: on run K's tree, global route put clk_core's latest sink at
 # 2.49 ns against 3.62 on every layer, skew 0.37 against 1.18 ns (runs/r07). The tree is built and
-# balanced on those two layers' mean figures, times the placement calibration's clock factors
-# (wire_rc.tcl); the placement estimate gives a clock net the signal figures, so both are set
-# here, and the repair after the tree takes the scaled ones again
+# balanced on those two layers' mean figures, scaled to a routed layout's clock nets
+# (clock_rc.tcl, made by flow/calibrate.py from run L: run L's factors, the placement
+# calibration's for clock nets on every layer in run K, read run L's clock nets 18% under their
+# extracted capacitance and the west strip net 39% under, runs/r09);
+# the placement estimate gives a clock net the signal figures, so both are set here, and the
+# repair after the tree takes the scaled ones again
 proc clock_layer_rc {} {
-  source $::scripts_dir/wire_rc.tcl
-  lassign [dict get $wire_scale placement_clock] cap_scale res_scale
-  set res [expr {(6.31424E-04 + 6.84051E-04) / 2 * $res_scale}]
-  set cap [expr {(1.66454E-04 + 8.57431E-05) / 2 * $cap_scale}]
+  source $::scripts_dir/clock_rc.tcl
+  lassign $clock_layer_scale cap_scale res_scale
+  lassign [clock_layer_figures] res cap
+  set res [expr {$res * $res_scale}]
+  set cap [expr {$cap * $cap_scale}]
   set_wire_rc -signal -resistance $res -capacitance $cap
   set_wire_rc -clock -resistance $res -capacitance $cap
   puts [format "clock tree: wire figures %.3g kohm/um, %.3g pF/um" $res $cap]
@@ -61,7 +65,7 @@ foreach domain {host ch reg} {
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]
   if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-    lappend clk_nets [[$gclk getNet] getName]
+    lappend clk_nets {*}[flat_gated_tree $inst]
   }
 }
 puts "clock tree: [llength $clk_nets] clock nets get a tree"

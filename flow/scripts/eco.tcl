@@ -95,6 +95,7 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || [dict size $ante
   # the route stage's layers and adjustment, which a new session does not keep
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2-Metal5 0.25
+  bank_channel_adjustment
   global_route -start_incremental
   # no repair_design here: on the extracted loads it mended 441 of 1,172 slew and capacitance
   # misses, touched 1,741 nets, and the router then ended the ECO at 1,064 violations where the

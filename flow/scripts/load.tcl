@@ -46,6 +46,55 @@ proc scaled_wire_rc {{margin 1.0}} {
   set_wire_rc -signal -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale * $margin}]
 }
 
+# the mean resistance and capacitance per um of the clock nets' layers, Metal4 and Metal5, in the
+# platform's setRC.tcl; cts.tcl scales them by flow/scripts/clock_rc.tcl
+proc clock_layer_figures {} {
+  set rc [open $::platform_dir/setRC.tcl]
+  set text [read $rc]
+  close $rc
+  set res 0.0
+  set cap 0.0
+  foreach layer {Metal4 Metal5} {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text - r c]} {
+      error "load: no $layer in setRC.tcl"
+    }
+    set res [expr {$res + $r / 2.0}]
+    set cap [expr {$cap + $c / 2.0}]
+  }
+  list $res $cap
+}
+
+# The 9 um channels between the back-to-back banks 1 and 2, and 5 and 6, carry Metal5 only
+# (floorplan.tcl obstructs Metal2 to Metal4 there). With the tree of trunk.tcl, global route put
+# 13 bank read buses on Metal5 along the channel of banks 5 and 6, and the detailed router left
+# Metal5 shorts among them (run N, runs/r09 section 4). Their Metal5 capacity is lowered by 60%,
+# so that the buses take the pair channels, which have room: trial 9e, 1 marker after detailed
+# routing against run N's 20.
+proc bank_channel_adjustment {} {
+  set block [ord::get_db_block]
+  set bank_list {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram} continue
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+      error "route: no bank number in [$inst getName]"
+    }
+    lappend bank_list [list $index [$inst getBBox]]
+  }
+  set bank_list [lsort -integer -index 0 $bank_list]
+  if {[llength $bank_list] != 8} {
+    error "route: expected 8 banks of $::sram, found [llength $bank_list]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {lower upper} {1 2 5 6} {
+    set below [lindex $bank_list $lower 1]
+    set above [lindex $bank_list $upper 1]
+    set channel [list [expr {min([$below xMin], [$above xMin]) / double($dbu)}] [expr {[$below yMax] / double($dbu)}] \
+      [expr {max([$below xMax], [$above xMax]) / double($dbu)}] [expr {[$above yMin] / double($dbu)}]]
+    puts [format "route: Metal5 capacity lowered by 60%% over banks %d-%d channel %s" $lower $upper $channel]
+    set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.6
+  }
+}
+
 proc open_stage {database} {
   read_db $::build/$database
   read_sdc $::env(SDC_FILE)

@@ -20,6 +20,7 @@ foreach net [$block getNets] {
 # lower layers' (cts.tcl)
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.25
+bank_channel_adjustment
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -1,13 +1,14 @@
 # clk_core trunk. The tree builder joins its branch points by straight wires, and over the macro
 # column those wires cannot run upright: Metal2 and Metal4 are the banks' own, so the router took
 # each crossing round the column (a 230 um branch came out at 178 fF; insertion 2.44 ns estimated,
-# 4.24 ns extracted, runs/r05). This trunk keeps every wire off the banks: from the root in the
-# centre channel along that channel to the free strips beside the column, up and down each strip
-# in a balanced tree (strip end, branch, leaf) to the four pair channels' heights, and from there to taps, one for each
-# group of sinks that the banks do not divide (a band zone, or one half of a channel); the clock
-# gates hang on the branches above the leaves, or on gate branches beside them, since a gate and
-# its own tree follow them. Every tap
-# is the same number of stages from the root; the tree builder then builds one tree per tap.
+# 4.24 ns extracted, runs/r05). This trunk keeps every wire off the banks: from the root beside the
+# strip of the side with more clock gates, along the centre channel to the free strips beside the
+# column, up and down each strip in a balanced tree (strip end, a buffer for each half of a strip
+# with more than four branches, branch, leaf) to the four pair channels' heights, and from there
+# to taps, one for each group of sinks that the banks do not divide (a band zone, or one half of
+# a channel); the clock gates hang on the branches above the leaves, or on gate branches beside
+# them, since a gate and its own tree follow them. Every tap of a strip is the same number of
+# stages from the root; the tree builder then builds one tree per tap.
 # Returns the tap nets.
 
 proc trunk_location {inst} {
@@ -132,10 +133,12 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
   set taps [dict create]
   set tap_nets {}
   set ::trunk_gate_pins [dict create]
+  set gate_count [dict create W 0 E 0]
   set tap_count 0
   dict for {group members} $groups {
     lassign $group zone side key axis kind
     if {$kind eq "gates"} {
+      dict incr gate_count $side [llength $members]
       dict lappend ::trunk_gate_pins [list [expr {$zone / 2}] $side] {*}[lmap member $members {list [lindex $member 2] $key}]
       puts [format "trunk: gates zone %d %s %-9s %4d gates on the branch" $zone $side $key [llength $members]]
       continue
@@ -234,16 +237,125 @@ proc build_core_trunk {root_net_name {group_limit 350}} {
     if {[llength $branch_inputs] > 8} {
       error "trunk: the $side strip end would drive [llength $branch_inputs] branches"
     }
+    # a strip end with more than four branches drove them over the column's whole height: run L's
+    # west strip net carried 0.89 pF extracted, twice its estimate, and took 0.58 ns to its gate
+    # branches (runs/r09). Each half of such a strip, below and above the centre channel, gets a
+    # buffer of its own on the strip at its branches' mean height.
+    if {[llength $branch_inputs] > 4} {
+      set halves [dict create]
+      foreach input $branch_inputs {
+        lassign [trunk_location [[sta::sta_to_db_pin $input] getInst]] - by
+        dict lappend halves [expr {$by < $centre_y ? "low" : "high"}] [list $by $input]
+      }
+      set branch_inputs {}
+      dict for {half members} $halves {
+        set hy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+        set half_buffer [trunk_insert $root_net [lmap member $members {lindex $member 1}] $x $hy clk_core_trunk_half]
+        lappend branch_inputs [trunk_input $half_buffer]
+        puts [format "trunk: %s strip %s half, %d branches, buffer at %7.1f %7.1f" $side $half [llength $members] $x $hy]
+      }
+    }
     if {[llength $branch_inputs]} {
       set strip_end [trunk_insert $root_net $branch_inputs $x $centre_y clk_core_trunk_strip]
       lappend a_loads [trunk_input $strip_end]
     }
   }
-  set root [trunk_insert $root_net $a_loads $centre_x $centre_y clk_core_trunk_root]
+  # the root and the clock mux ahead of it stand by the strip of the side with more clock gates,
+  # whose trees end latest: from the mux in the centre channel, run L's clock ran 825 um east and
+  # back 410 um to the west strip (runs/r09); the other strip's path is as long either way
+  set heavy [expr {[dict get $gate_count W] >= [dict get $gate_count E] ? "W" : "E"}]
+  set root_x [expr {[dict get $strip_x $heavy] + ($heavy eq "W" ? -10.0 : 10.0)}]
+  set mux [[sta::sta_to_db_pin [get_pins -of_objects $root_net -filter "direction == output"]] getInst]
+  $mux setLocation [expr {round(($root_x + ($heavy eq "W" ? -10.0 : 10.0)) * $dbu)}] [expr {round($centre_y * $dbu)}]
+  puts [format "trunk: %d gates west, %d east; root and %s by the %s strip at %7.1f %7.1f" \
+    [dict get $gate_count W] [dict get $gate_count E] [$mux getName] $heavy $root_x $centre_y]
+  set root [trunk_insert $root_net $a_loads $root_x $centre_y clk_core_trunk_root]
   set left [llength [get_pins -of_objects $root_net -filter "direction == input"]]
   if {$left != 1} {
     error "trunk: $root_net_name drives $left pins besides the trunk's root, expected 1"
   }
   puts "trunk: [llength $sinks] clk_core sinks on $tap_count taps, [dict size $leaves] leaves"
   return $tap_nets
+}
+
+# A clock gate whose sinks spread along the west band over more than span_limit um got a tree of
+# six levels from the tree builder, its distance repeaters among them: run L's pass hold registers
+# (256 sinks over 1,274 um) ended at 2.825 ns, 0.10 ns after any other clk_core tree, and set the
+# insertion delay (runs/r08). Such a gate gets its own tree of three levels instead: a buf_16 at
+# the gate, one buf_16 for each part of at most part_limit um (and at most 64 sinks) along the
+# long axis at its centre, and a buf_8 for each group of at most 8 sinks of a part, taken in two
+# columns across the short axis when the part is wider than 60 um; the gate moves to the sinks'
+# centre. Returns the gate's clock net
+# for the tree builder, or nothing when it built the tree itself.
+proc flat_gated_tree {inst {span_limit 800.0} {part_limit 300.0}} {
+  set gclk_net [[$inst findITerm GCLK] getNet]
+  set net [get_nets [$gclk_net getName]]
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend sinks [list {*}[trunk_location [[sta::sta_to_db_pin $pin] getInst]] $pin]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($x_span, $y_span)}]
+  if {$span <= $span_limit} {
+    return [list [$gclk_net getName]]
+  }
+  set long [expr {$y_span >= $x_span ? 1 : 0}]
+  set short [expr {1 - $long}]
+  set parts [expr {max(int(ceil($span / $part_limit)), int(ceil([llength $sinks] / 64.0)))}]
+  if {$parts > 8} {
+    error "flat tree: [$inst getName] would need $parts parts"
+  }
+  set sinks [lsort -real -index $long $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  set part_inputs {}
+  set leaf_count 0
+  for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+    set part [lrange $sinks $start [expr {$start + $size - 1}]]
+    set across [lmap sink $part {lindex $sink $short}]
+    set columns [list $part]
+    if {[tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across] > 60.0} {
+      set sorted [lsort -real -index $short $part]
+      set middle [expr {[llength $sorted] / 2}]
+      set columns [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+    }
+    set leaf_inputs {}
+    foreach column $columns {
+      set column [lsort -real -index $long $column]
+      set groups [expr {int(ceil([llength $column] / 8.0))}]
+      set group_size [expr {int(ceil([llength $column] / double($groups)))}]
+      for {set g 0} {$g < [llength $column]} {incr g $group_size} {
+        set group [lrange $column $g [expr {$g + $group_size - 1}]]
+        set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set leaf [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lmap sink $group {lindex $sink 2}] \
+          -location [list $gx $gy] -buffer_name clock_flat_leaf -net_name clock_flat_leaf_net]
+        [sta::sta_to_db_inst $leaf] setSourceType NETLIST
+        lappend leaf_inputs [trunk_input $leaf]
+        incr leaf_count
+      }
+    }
+    if {[llength $leaf_inputs] > 8} {
+      error "flat tree: a part of [$inst getName] would drive [llength $leaf_inputs] leaves"
+    }
+    set px [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
+    set py [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set part_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $leaf_inputs \
+      -location [list $px $py] -buffer_name clock_flat_part -net_name clock_flat_part_net]
+    [sta::sta_to_db_inst $part_buffer] setSourceType NETLIST
+    lappend part_inputs [trunk_input $part_buffer]
+  }
+  # the gate and the root stand at the sinks' centre, where the tree builder had moved run L's
+  # hold gate (400 um from where placement left it); the legalizer places both after
+  set gx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set gy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
+  set root [insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $part_inputs \
+    -location [list $gx $gy] -buffer_name clock_flat_root -net_name clock_flat_root_net]
+  [sta::sta_to_db_inst $root] setSourceType NETLIST
+  puts [format "flat tree: %s, %d sinks over %.0f um, %d parts, %d leaves" [$inst getName] [llength $sinks] $span $parts $leaf_count]
+  return {}
 }
