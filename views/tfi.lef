@@ -15,7 +15,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 537.08 1533.6 537.28 ;
+        RECT  1532.88 610.58 1533.6 610.78 ;
     END
   END ch_block_start[0]
   PIN ch_block_start[1]
@@ -23,7 +23,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 700.88 1533.6 701.08 ;
+        RECT  1532.88 860.48 1533.6 860.68 ;
     END
   END ch_block_start[1]
   PIN ch_block_start[2]
@@ -31,7 +31,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 774.38 1533.6 774.58 ;
+        RECT  1532.88 589.58 1533.6 589.78 ;
     END
   END ch_block_start[2]
   PIN ch_block_start[3]
@@ -39,7 +39,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 931.88 1533.6 932.08 ;
+        RECT  1532.88 776.48 1533.6 776.68 ;
     END
   END ch_block_start[3]
   PIN ch_gate[0]
@@ -47,7 +47,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 539.18 1533.6 539.38 ;
+        RECT  1532.88 566.48 1533.6 566.68 ;
     END
   END ch_gate[0]
   PIN ch_gate[1]
@@ -55,7 +55,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 721.88 1533.6 722.08 ;
+        RECT  1532.88 841.58 1533.6 841.78 ;
     END
   END ch_gate[1]
   PIN ch_gate[2]
@@ -63,7 +63,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 709.28 1533.6 709.48 ;
+        RECT  1532.88 581.18 1533.6 581.38 ;
     END
   END ch_gate[2]
   PIN ch_gate[3]
@@ -71,7 +71,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 873.08 1533.6 873.28 ;
+        RECT  1532.88 786.98 1533.6 787.18 ;
     END
   END ch_gate[3]
   PIN ch_symbol[0]
@@ -79,7 +79,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 366.98 1533.6 367.18 ;
+        RECT  1532.88 618.98 1533.6 619.18 ;
     END
   END ch_symbol[0]
   PIN ch_symbol[10]
@@ -87,7 +87,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 715.58 1533.6 715.78 ;
+        RECT  1532.88 978.08 1533.6 978.28 ;
     END
   END ch_symbol[10]
   PIN ch_symbol[11]
@@ -95,7 +95,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 805.88 1533.6 806.08 ;
+        RECT  1532.88 1034.78 1533.6 1034.98 ;
     END
   END ch_symbol[11]
   PIN ch_symbol[12]
@@ -103,7 +103,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 723.98 1533.6 724.18 ;
+        RECT  1532.88 967.58 1533.6 967.78 ;
     END
   END ch_symbol[12]
   PIN ch_symbol[13]
@@ -111,7 +111,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 742.88 1533.6 743.08 ;
+        RECT  1532.88 1036.88 1533.6 1037.08 ;
     END
   END ch_symbol[13]
   PIN ch_symbol[14]
@@ -119,7 +119,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 702.98 1533.6 703.18 ;
+        RECT  1532.88 1015.88 1533.6 1016.08 ;
     END
   END ch_symbol[14]
   PIN ch_symbol[15]
@@ -127,7 +127,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 820.58 1533.6 820.78 ;
+        RECT  1532.88 1038.98 1533.6 1039.18 ;
     END
   END ch_symbol[15]
   PIN ch_symbol[16]
@@ -135,7 +135,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 755.48 1533.6 755.68 ;
+        RECT  1532.88 528.68 1533.6 528.88 ;
     END
   END ch_symbol[16]
   PIN ch_symbol[17]
@@ -143,7 +143,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 713.48 1533.6 713.68 ;
+        RECT  1532.88 530.78 1533.6 530.98 ;
     END
   END ch_symbol[17]
   PIN ch_symbol[18]
@@ -151,7 +151,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 711.38 1533.6 711.58 ;
+        RECT  1532.88 537.08 1533.6 537.28 ;
     END
   END ch_symbol[18]
   PIN ch_symbol[19]
@@ -159,7 +159,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 757.58 1533.6 757.78 ;
+        RECT  1532.88 539.18 1533.6 539.38 ;
     END
   END ch_symbol[19]
   PIN ch_symbol[1]
@@ -167,7 +167,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 369.08 1533.6 369.28 ;
+        RECT  1532.88 576.98 1533.6 577.18 ;
     END
   END ch_symbol[1]
   PIN ch_symbol[20]
@@ -175,7 +175,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 719.78 1533.6 719.98 ;
+        RECT  1532.88 555.98 1533.6 556.18 ;
     END
   END ch_symbol[20]
   PIN ch_symbol[21]
@@ -183,7 +183,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 717.68 1533.6 717.88 ;
+        RECT  1532.88 545.48 1533.6 545.68 ;
     END
   END ch_symbol[21]
   PIN ch_symbol[22]
@@ -191,7 +191,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 694.58 1533.6 694.78 ;
+        RECT  1532.88 562.28 1533.6 562.48 ;
     END
   END ch_symbol[22]
   PIN ch_symbol[23]
@@ -199,7 +199,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 753.38 1533.6 753.58 ;
+        RECT  1532.88 558.08 1533.6 558.28 ;
     END
   END ch_symbol[23]
   PIN ch_symbol[24]
@@ -207,7 +207,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1112.48 1533.6 1112.68 ;
+        RECT  1532.88 730.28 1533.6 730.48 ;
     END
   END ch_symbol[24]
   PIN ch_symbol[25]
@@ -215,7 +215,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1129.28 1533.6 1129.48 ;
+        RECT  1532.88 736.58 1533.6 736.78 ;
     END
   END ch_symbol[25]
   PIN ch_symbol[26]
@@ -223,7 +223,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1093.58 1533.6 1093.78 ;
+        RECT  1532.88 803.78 1533.6 803.98 ;
     END
   END ch_symbol[26]
   PIN ch_symbol[27]
@@ -231,7 +231,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1135.58 1533.6 1135.78 ;
+        RECT  1532.88 753.38 1533.6 753.58 ;
     END
   END ch_symbol[27]
   PIN ch_symbol[28]
@@ -239,7 +239,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1110.38 1533.6 1110.58 ;
+        RECT  1532.88 763.88 1533.6 764.08 ;
     END
   END ch_symbol[28]
   PIN ch_symbol[29]
@@ -247,7 +247,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1139.78 1533.6 1139.98 ;
+        RECT  1532.88 732.38 1533.6 732.58 ;
     END
   END ch_symbol[29]
   PIN ch_symbol[2]
@@ -255,7 +255,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 377.48 1533.6 377.68 ;
+        RECT  1532.88 650.48 1533.6 650.68 ;
     END
   END ch_symbol[2]
   PIN ch_symbol[30]
@@ -263,7 +263,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1114.58 1533.6 1114.78 ;
+        RECT  1532.88 755.48 1533.6 755.68 ;
     END
   END ch_symbol[30]
   PIN ch_symbol[31]
@@ -271,7 +271,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 1091.48 1533.6 1091.68 ;
+        RECT  1532.88 793.28 1533.6 793.48 ;
     END
   END ch_symbol[31]
   PIN ch_symbol[3]
@@ -279,7 +279,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 364.88 1533.6 365.08 ;
+        RECT  1532.88 568.58 1533.6 568.78 ;
     END
   END ch_symbol[3]
   PIN ch_symbol[4]
@@ -287,7 +287,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 350.18 1533.6 350.38 ;
+        RECT  1532.88 587.48 1533.6 587.68 ;
     END
   END ch_symbol[4]
   PIN ch_symbol[5]
@@ -295,7 +295,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 371.18 1533.6 371.38 ;
+        RECT  1532.88 585.38 1533.6 585.58 ;
     END
   END ch_symbol[5]
   PIN ch_symbol[6]
@@ -303,7 +303,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 352.28 1533.6 352.48 ;
+        RECT  1532.88 591.68 1533.6 591.88 ;
     END
   END ch_symbol[6]
   PIN ch_symbol[7]
@@ -311,7 +311,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 406.88 1533.6 407.08 ;
+        RECT  1532.88 648.38 1533.6 648.58 ;
     END
   END ch_symbol[7]
   PIN ch_symbol[8]
@@ -319,7 +319,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 730.28 1533.6 730.48 ;
+        RECT  1532.88 1022.18 1533.6 1022.38 ;
     END
   END ch_symbol[8]
   PIN ch_symbol[9]
@@ -327,7 +327,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 778.58 1533.6 778.78 ;
+        RECT  1532.88 1024.28 1533.6 1024.48 ;
     END
   END ch_symbol[9]
   PIN ch_track_start[0]
@@ -335,7 +335,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 541.28 1533.6 541.48 ;
+        RECT  1532.88 629.48 1533.6 629.68 ;
     END
   END ch_track_start[0]
   PIN ch_track_start[1]
@@ -343,7 +343,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 705.08 1533.6 705.28 ;
+        RECT  1532.88 866.78 1533.6 866.98 ;
     END
   END ch_track_start[1]
   PIN ch_track_start[2]
@@ -351,7 +351,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 791.18 1533.6 791.38 ;
+        RECT  1532.88 631.58 1533.6 631.78 ;
     END
   END ch_track_start[2]
   PIN ch_track_start[3]
@@ -359,7 +359,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 957.08 1533.6 957.28 ;
+        RECT  1532.88 770.18 1533.6 770.38 ;
     END
   END ch_track_start[3]
   PIN ch_valid[0]
@@ -367,7 +367,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 455.18 1533.6 455.38 ;
+        RECT  1532.88 532.88 1533.6 533.08 ;
     END
   END ch_valid[0]
   PIN ch_valid[1]
@@ -375,7 +375,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 707.18 1533.6 707.38 ;
+        RECT  1532.88 868.88 1533.6 869.08 ;
     END
   END ch_valid[1]
   PIN ch_valid[2]
@@ -383,7 +383,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 761.78 1533.6 761.98 ;
+        RECT  1532.88 612.68 1533.6 612.88 ;
     END
   END ch_valid[2]
   PIN ch_valid[3]
@@ -391,7 +391,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 944.48 1533.6 944.68 ;
+        RECT  1532.88 765.98 1533.6 766.18 ;
     END
   END ch_valid[3]
   PIN clk_ch
@@ -399,7 +399,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1532.88 142.28 1533.6 142.48 ;
+        RECT  1532.88 140.18 1533.6 140.38 ;
     END
   END clk_ch
   PIN clk_core
@@ -415,7 +415,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 138.08 0.72 138.28 ;
+        RECT  0 146.48 0.72 146.68 ;
     END
   END clk_host
   PIN clk_reg
@@ -431,7 +431,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  159.74 0 159.94 0.72 ;
+        RECT  164.54 0 164.74 0.72 ;
     END
   END clk_test
   PIN host_data[0]
@@ -439,7 +439,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1234.28 0.72 1234.48 ;
+        RECT  0 742.88 0.72 743.08 ;
     END
   END host_data[0]
   PIN host_data[10]
@@ -447,7 +447,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1280.48 0.72 1280.68 ;
+        RECT  0 1217.48 0.72 1217.68 ;
     END
   END host_data[10]
   PIN host_data[11]
@@ -455,7 +455,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 707.18 0.72 707.38 ;
+        RECT  0 1230.08 0.72 1230.28 ;
     END
   END host_data[11]
   PIN host_data[12]
@@ -463,7 +463,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1141.88 0.72 1142.08 ;
+        RECT  0 450.98 0.72 451.18 ;
     END
   END host_data[12]
   PIN host_data[13]
@@ -471,7 +471,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 681.98 0.72 682.18 ;
+        RECT  0 1395.98 0.72 1396.18 ;
     END
   END host_data[13]
   PIN host_data[14]
@@ -479,7 +479,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 585.38 0.72 585.58 ;
+        RECT  0 908.78 0.72 908.98 ;
     END
   END host_data[14]
   PIN host_data[15]
@@ -487,7 +487,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 936.08 0.72 936.28 ;
+        RECT  0 469.88 0.72 470.08 ;
     END
   END host_data[15]
   PIN host_data[16]
@@ -495,7 +495,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1028.48 0.72 1028.68 ;
+        RECT  0 1370.78 0.72 1370.98 ;
     END
   END host_data[16]
   PIN host_data[17]
@@ -503,7 +503,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 902.48 0.72 902.68 ;
+        RECT  0 1074.68 0.72 1074.88 ;
     END
   END host_data[17]
   PIN host_data[18]
@@ -511,7 +511,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 438.38 0.72 438.58 ;
+        RECT  0 728.18 0.72 728.38 ;
     END
   END host_data[18]
   PIN host_data[19]
@@ -519,7 +519,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1112.48 0.72 1112.68 ;
+        RECT  0 967.58 0.72 967.78 ;
     END
   END host_data[19]
   PIN host_data[1]
@@ -527,7 +527,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1099.88 0.72 1100.08 ;
+        RECT  0 1297.28 0.72 1297.48 ;
     END
   END host_data[1]
   PIN host_data[20]
@@ -535,7 +535,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1393.88 0.72 1394.08 ;
+        RECT  0 866.78 0.72 866.98 ;
     END
   END host_data[20]
   PIN host_data[21]
@@ -543,7 +543,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1410.68 0.72 1410.88 ;
+        RECT  0 1110.38 0.72 1110.58 ;
     END
   END host_data[21]
   PIN host_data[22]
@@ -551,7 +551,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 690.38 0.72 690.58 ;
+        RECT  0 734.48 0.72 734.68 ;
     END
   END host_data[22]
   PIN host_data[23]
@@ -559,7 +559,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1337.18 0.72 1337.38 ;
+        RECT  0 1244.78 0.72 1244.98 ;
     END
   END host_data[23]
   PIN host_data[24]
@@ -567,7 +567,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 828.98 0.72 829.18 ;
+        RECT  0 1387.58 0.72 1387.78 ;
     END
   END host_data[24]
   PIN host_data[25]
@@ -575,7 +575,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 568.58 0.72 568.78 ;
+        RECT  0 1374.98 0.72 1375.18 ;
     END
   END host_data[25]
   PIN host_data[26]
@@ -583,7 +583,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1318.28 0.72 1318.48 ;
+        RECT  0 1020.08 0.72 1020.28 ;
     END
   END host_data[26]
   PIN host_data[27]
@@ -591,7 +591,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 986.48 0.72 986.68 ;
+        RECT  0 755.48 0.72 755.68 ;
     END
   END host_data[27]
   PIN host_data[28]
@@ -599,7 +599,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1127.18 0.72 1127.38 ;
+        RECT  0 896.18 0.72 896.38 ;
     END
   END host_data[28]
   PIN host_data[29]
@@ -607,7 +607,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1162.88 0.72 1163.08 ;
+        RECT  0 891.98 0.72 892.18 ;
     END
   END host_data[29]
   PIN host_data[2]
@@ -615,7 +615,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 889.88 0.72 890.08 ;
+        RECT  0 1196.48 0.72 1196.68 ;
     END
   END host_data[2]
   PIN host_data[30]
@@ -623,7 +623,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 946.58 0.72 946.78 ;
+        RECT  0 721.88 0.72 722.08 ;
     END
   END host_data[30]
   PIN host_data[31]
@@ -631,7 +631,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 541.28 0.72 541.48 ;
+        RECT  0 1127.18 0.72 1127.38 ;
     END
   END host_data[31]
   PIN host_data[32]
@@ -639,7 +639,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1398.08 0.72 1398.28 ;
+        RECT  0 837.38 0.72 837.58 ;
     END
   END host_data[32]
   PIN host_data[33]
@@ -647,7 +647,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 887.78 0.72 887.98 ;
+        RECT  0 457.28 0.72 457.48 ;
     END
   END host_data[33]
   PIN host_data[34]
@@ -655,7 +655,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 917.18 0.72 917.38 ;
+        RECT  0 595.88 0.72 596.08 ;
     END
   END host_data[34]
   PIN host_data[35]
@@ -663,7 +663,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1536.68 0.72 1536.88 ;
+        RECT  0 1133.48 0.72 1133.68 ;
     END
   END host_data[35]
   PIN host_data[36]
@@ -671,7 +671,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 583.28 0.72 583.48 ;
+        RECT  0 1366.58 0.72 1366.78 ;
     END
   END host_data[36]
   PIN host_data[37]
@@ -679,7 +679,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 639.98 0.72 640.18 ;
+        RECT  0 952.88 0.72 953.08 ;
     END
   END host_data[37]
   PIN host_data[38]
@@ -687,7 +687,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1526.18 0.72 1526.38 ;
+        RECT  0 513.98 0.72 514.18 ;
     END
   END host_data[38]
   PIN host_data[39]
@@ -695,7 +695,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 637.88 0.72 638.08 ;
+        RECT  0 1404.38 0.72 1404.58 ;
     END
   END host_data[39]
   PIN host_data[3]
@@ -703,7 +703,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1232.18 0.72 1232.38 ;
+        RECT  0 772.28 0.72 772.48 ;
     END
   END host_data[3]
   PIN host_data[40]
@@ -711,7 +711,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1515.68 0.72 1515.88 ;
+        RECT  0 938.18 0.72 938.38 ;
     END
   END host_data[40]
   PIN host_data[41]
@@ -719,7 +719,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1202.78 0.72 1202.98 ;
+        RECT  0 1036.88 0.72 1037.08 ;
     END
   END host_data[41]
   PIN host_data[42]
@@ -727,7 +727,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1423.28 0.72 1423.48 ;
+        RECT  0 562.28 0.72 562.48 ;
     END
   END host_data[42]
   PIN host_data[43]
@@ -735,7 +735,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 954.98 0.72 955.18 ;
+        RECT  0 1393.88 0.72 1394.08 ;
     END
   END host_data[43]
   PIN host_data[44]
@@ -743,7 +743,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1070.48 0.72 1070.68 ;
+        RECT  0 465.68 0.72 465.88 ;
     END
   END host_data[44]
   PIN host_data[45]
@@ -751,7 +751,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 537.08 0.72 537.28 ;
+        RECT  0 919.28 0.72 919.48 ;
     END
   END host_data[45]
   PIN host_data[46]
@@ -759,7 +759,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 940.28 0.72 940.48 ;
+        RECT  0 980.18 0.72 980.38 ;
     END
   END host_data[46]
   PIN host_data[47]
@@ -767,7 +767,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1549.28 0.72 1549.48 ;
+        RECT  0 1269.98 0.72 1270.18 ;
     END
   END host_data[47]
   PIN host_data[48]
@@ -775,7 +775,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 721.88 0.72 722.08 ;
+        RECT  0 1047.38 0.72 1047.58 ;
     END
   END host_data[48]
   PIN host_data[49]
@@ -783,7 +783,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1011.68 0.72 1011.88 ;
+        RECT  0 1087.28 0.72 1087.48 ;
     END
   END host_data[49]
   PIN host_data[4]
@@ -791,7 +791,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1368.68 0.72 1368.88 ;
+        RECT  0 1351.88 0.72 1352.08 ;
     END
   END host_data[4]
   PIN host_data[50]
@@ -799,7 +799,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 478.28 0.72 478.48 ;
+        RECT  0 864.68 0.72 864.88 ;
     END
   END host_data[50]
   PIN host_data[51]
@@ -807,7 +807,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 450.98 0.72 451.18 ;
+        RECT  0 847.88 0.72 848.08 ;
     END
   END host_data[51]
   PIN host_data[52]
@@ -815,7 +815,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1563.98 0.72 1564.18 ;
+        RECT  0 629.48 0.72 629.68 ;
     END
   END host_data[52]
   PIN host_data[53]
@@ -823,7 +823,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1078.88 0.72 1079.08 ;
+        RECT  0 1007.48 0.72 1007.68 ;
     END
   END host_data[53]
   PIN host_data[54]
@@ -831,7 +831,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 921.38 0.72 921.58 ;
+        RECT  0 1152.38 0.72 1152.58 ;
     END
   END host_data[54]
   PIN host_data[55]
@@ -839,7 +839,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 663.08 0.72 663.28 ;
+        RECT  0 1421.18 0.72 1421.38 ;
     END
   END host_data[55]
   PIN host_data[56]
@@ -847,7 +847,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 427.88 0.72 428.08 ;
+        RECT  0 1148.18 0.72 1148.38 ;
     END
   END host_data[56]
   PIN host_data[57]
@@ -855,7 +855,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1244.78 0.72 1244.98 ;
+        RECT  0 1385.48 0.72 1385.68 ;
     END
   END host_data[57]
   PIN host_data[58]
@@ -863,7 +863,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1339.28 0.72 1339.48 ;
+        RECT  0 1204.88 0.72 1205.08 ;
     END
   END host_data[58]
   PIN host_data[59]
@@ -871,7 +871,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1448.48 0.72 1448.68 ;
+        RECT  0 1114.58 0.72 1114.78 ;
     END
   END host_data[59]
   PIN host_data[5]
@@ -879,7 +879,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 885.68 0.72 885.88 ;
+        RECT  0 1030.58 0.72 1030.78 ;
     END
   END host_data[5]
   PIN host_data[60]
@@ -887,7 +887,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1557.68 0.72 1557.88 ;
+        RECT  0 448.88 0.72 449.08 ;
     END
   END host_data[60]
   PIN host_data[61]
@@ -895,7 +895,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 799.58 0.72 799.78 ;
+        RECT  0 1059.98 0.72 1060.18 ;
     END
   END host_data[61]
   PIN host_data[62]
@@ -903,7 +903,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1435.88 0.72 1436.08 ;
+        RECT  0 1402.28 0.72 1402.48 ;
     END
   END host_data[62]
   PIN host_data[63]
@@ -911,7 +911,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1024.28 0.72 1024.48 ;
+        RECT  0 1416.98 0.72 1417.18 ;
     END
   END host_data[63]
   PIN host_data[6]
@@ -919,7 +919,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1171.28 0.72 1171.48 ;
+        RECT  0 982.28 0.72 982.48 ;
     END
   END host_data[6]
   PIN host_data[7]
@@ -927,7 +927,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 904.58 0.72 904.78 ;
+        RECT  0 1318.28 0.72 1318.48 ;
     END
   END host_data[7]
   PIN host_data[8]
@@ -935,7 +935,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1209.08 0.72 1209.28 ;
+        RECT  0 1175.48 0.72 1175.68 ;
     END
   END host_data[8]
   PIN host_data[9]
@@ -943,7 +943,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1034.78 0.72 1034.98 ;
+        RECT  0 1188.08 0.72 1188.28 ;
     END
   END host_data[9]
   PIN host_done
@@ -951,7 +951,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 549.68 0.72 549.88 ;
+        RECT  0 654.68 0.72 654.88 ;
     END
   END host_done
   PIN host_done_cut
@@ -959,7 +959,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 539.18 0.72 539.38 ;
+        RECT  0 642.08 0.72 642.28 ;
     END
   END host_done_cut
   PIN host_done_tag[0]
@@ -967,7 +967,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 633.68 0.72 633.88 ;
+        RECT  0 637.88 0.72 638.08 ;
     END
   END host_done_tag[0]
   PIN host_done_tag[1]
@@ -975,7 +975,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 688.28 0.72 688.48 ;
+        RECT  0 581.18 0.72 581.38 ;
     END
   END host_done_tag[1]
   PIN host_done_tag[2]
@@ -983,7 +983,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 660.98 0.72 661.18 ;
+        RECT  0 677.78 0.72 677.98 ;
     END
   END host_done_tag[2]
   PIN host_done_tag[3]
@@ -991,7 +991,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 665.18 0.72 665.38 ;
+        RECT  0 700.88 0.72 701.08 ;
     END
   END host_done_tag[3]
   PIN host_done_tag[4]
@@ -999,7 +999,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 671.48 0.72 671.68 ;
+        RECT  0 719.78 0.72 719.98 ;
     END
   END host_done_tag[4]
   PIN host_done_tag[5]
@@ -1007,7 +1007,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 673.58 0.72 673.78 ;
+        RECT  0 639.98 0.72 640.18 ;
     END
   END host_done_tag[5]
   PIN host_done_tag[6]
@@ -1015,7 +1015,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 574.88 0.72 575.08 ;
+        RECT  0 665.18 0.72 665.38 ;
     END
   END host_done_tag[6]
   PIN host_done_tag[7]
@@ -1023,7 +1023,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 631.58 0.72 631.78 ;
+        RECT  0 740.78 0.72 740.98 ;
     END
   END host_done_tag[7]
   PIN host_first
@@ -1031,7 +1031,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 448.88 0.72 449.08 ;
+        RECT  0 467.78 0.72 467.98 ;
     END
   END host_first
   PIN host_last
@@ -1039,7 +1039,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 570.68 0.72 570.88 ;
+        RECT  0 656.78 0.72 656.98 ;
     END
   END host_last
   PIN host_ready
@@ -1047,7 +1047,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 566.48 0.72 566.68 ;
+        RECT  0 543.38 0.72 543.58 ;
     END
   END host_ready
   PIN host_tag[0]
@@ -1055,7 +1055,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 646.28 0.72 646.48 ;
+        RECT  0 618.98 0.72 619.18 ;
     END
   END host_tag[0]
   PIN host_tag[1]
@@ -1063,7 +1063,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 618.98 0.72 619.18 ;
+        RECT  0 478.28 0.72 478.48 ;
     END
   END host_tag[1]
   PIN host_tag[2]
@@ -1071,7 +1071,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 669.38 0.72 669.58 ;
+        RECT  0 707.18 0.72 707.38 ;
     END
   END host_tag[2]
   PIN host_tag[3]
@@ -1079,7 +1079,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 606.38 0.72 606.58 ;
+        RECT  0 673.58 0.72 673.78 ;
     END
   END host_tag[3]
   PIN host_tag[4]
@@ -1087,7 +1087,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 702.98 0.72 703.18 ;
+        RECT  0 715.58 0.72 715.78 ;
     END
   END host_tag[4]
   PIN host_tag[5]
@@ -1095,7 +1095,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 862.58 0.72 862.78 ;
+        RECT  0 644.18 0.72 644.38 ;
     END
   END host_tag[5]
   PIN host_tag[6]
@@ -1103,7 +1103,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 597.98 0.72 598.18 ;
+        RECT  0 686.18 0.72 686.38 ;
     END
   END host_tag[6]
   PIN host_tag[7]
@@ -1111,7 +1111,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 684.08 0.72 684.28 ;
+        RECT  0 736.58 0.72 736.78 ;
     END
   END host_tag[7]
   PIN host_valid
@@ -1119,7 +1119,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 558.08 0.72 558.28 ;
+        RECT  0 484.58 0.72 484.78 ;
     END
   END host_valid
   PIN reg_ack
@@ -1127,7 +1127,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  142.94 0 143.14 0.72 ;
+        RECT  174.14 0 174.34 0.72 ;
     END
   END reg_ack
   PIN reg_addr[0]
@@ -1143,7 +1143,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  349.34 0 349.54 0.72 ;
+        RECT  344.54 0 344.74 0.72 ;
     END
   END reg_addr[1]
   PIN reg_addr[2]
@@ -1151,7 +1151,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  346.94 0 347.14 0.72 ;
+        RECT  342.14 0 342.34 0.72 ;
     END
   END reg_addr[2]
   PIN reg_addr[3]
@@ -1159,7 +1159,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  344.54 0 344.74 0.72 ;
+        RECT  334.94 0 335.14 0.72 ;
     END
   END reg_addr[3]
   PIN reg_addr[4]
@@ -1167,7 +1167,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  342.14 0 342.34 0.72 ;
+        RECT  339.74 0 339.94 0.72 ;
     END
   END reg_addr[4]
   PIN reg_addr[5]
@@ -1175,7 +1175,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  332.54 0 332.74 0.72 ;
+        RECT  327.74 0 327.94 0.72 ;
     END
   END reg_addr[5]
   PIN reg_irq
@@ -1183,7 +1183,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  330.14 0 330.34 0.72 ;
+        RECT  315.74 0 315.94 0.72 ;
     END
   END reg_irq
   PIN reg_rdata[0]
@@ -1191,7 +1191,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  327.74 0 327.94 0.72 ;
+        RECT  313.34 0 313.54 0.72 ;
     END
   END reg_rdata[0]
   PIN reg_rdata[10]
@@ -1199,7 +1199,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  325.34 0 325.54 0.72 ;
+        RECT  310.94 0 311.14 0.72 ;
     END
   END reg_rdata[10]
   PIN reg_rdata[11]
@@ -1207,7 +1207,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  322.94 0 323.14 0.72 ;
+        RECT  303.74 0 303.94 0.72 ;
     END
   END reg_rdata[11]
   PIN reg_rdata[12]
@@ -1215,7 +1215,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  313.34 0 313.54 0.72 ;
+        RECT  301.34 0 301.54 0.72 ;
     END
   END reg_rdata[12]
   PIN reg_rdata[13]
@@ -1223,7 +1223,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  308.54 0 308.74 0.72 ;
+        RECT  296.54 0 296.74 0.72 ;
     END
   END reg_rdata[13]
   PIN reg_rdata[14]
@@ -1231,7 +1231,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  339.74 0 339.94 0.72 ;
+        RECT  294.14 0 294.34 0.72 ;
     END
   END reg_rdata[14]
   PIN reg_rdata[15]
@@ -1239,7 +1239,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  303.74 0 303.94 0.72 ;
+        RECT  291.74 0 291.94 0.72 ;
     END
   END reg_rdata[15]
   PIN reg_rdata[16]
@@ -1247,7 +1247,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  315.74 0 315.94 0.72 ;
+        RECT  298.94 0 299.14 0.72 ;
     END
   END reg_rdata[16]
   PIN reg_rdata[17]
@@ -1255,7 +1255,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  318.14 0 318.34 0.72 ;
+        RECT  277.34 0 277.54 0.72 ;
     END
   END reg_rdata[17]
   PIN reg_rdata[18]
@@ -1263,7 +1263,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  320.54 0 320.74 0.72 ;
+        RECT  282.14 0 282.34 0.72 ;
     END
   END reg_rdata[18]
   PIN reg_rdata[19]
@@ -1271,7 +1271,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  306.14 0 306.34 0.72 ;
+        RECT  320.54 0 320.74 0.72 ;
     END
   END reg_rdata[19]
   PIN reg_rdata[1]
@@ -1279,7 +1279,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  301.34 0 301.54 0.72 ;
+        RECT  289.34 0 289.54 0.72 ;
     END
   END reg_rdata[1]
   PIN reg_rdata[20]
@@ -1287,7 +1287,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  289.34 0 289.54 0.72 ;
+        RECT  279.74 0 279.94 0.72 ;
     END
   END reg_rdata[20]
   PIN reg_rdata[21]
@@ -1295,7 +1295,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  310.94 0 311.14 0.72 ;
+        RECT  284.54 0 284.74 0.72 ;
     END
   END reg_rdata[21]
   PIN reg_rdata[22]
@@ -1303,7 +1303,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  294.14 0 294.34 0.72 ;
+        RECT  267.74 0 267.94 0.72 ;
     END
   END reg_rdata[22]
   PIN reg_rdata[23]
@@ -1311,7 +1311,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  291.74 0 291.94 0.72 ;
+        RECT  265.34 0 265.54 0.72 ;
     END
   END reg_rdata[23]
   PIN reg_rdata[24]
@@ -1319,7 +1319,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  279.74 0 279.94 0.72 ;
+        RECT  260.54 0 260.74 0.72 ;
     END
   END reg_rdata[24]
   PIN reg_rdata[25]
@@ -1327,7 +1327,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  282.14 0 282.34 0.72 ;
+        RECT  250.94 0 251.14 0.72 ;
     END
   END reg_rdata[25]
   PIN reg_rdata[26]
@@ -1335,7 +1335,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  296.54 0 296.74 0.72 ;
+        RECT  255.74 0 255.94 0.72 ;
     END
   END reg_rdata[26]
   PIN reg_rdata[27]
@@ -1343,7 +1343,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  272.54 0 272.74 0.72 ;
+        RECT  234.14 0 234.34 0.72 ;
     END
   END reg_rdata[27]
   PIN reg_rdata[28]
@@ -1351,7 +1351,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  274.94 0 275.14 0.72 ;
+        RECT  243.74 0 243.94 0.72 ;
     END
   END reg_rdata[28]
   PIN reg_rdata[29]
@@ -1359,7 +1359,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  258.14 0 258.34 0.72 ;
+        RECT  241.34 0 241.54 0.72 ;
     END
   END reg_rdata[29]
   PIN reg_rdata[2]
@@ -1367,7 +1367,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  337.34 0 337.54 0.72 ;
+        RECT  322.94 0 323.14 0.72 ;
     END
   END reg_rdata[2]
   PIN reg_rdata[30]
@@ -1375,7 +1375,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  248.54 0 248.74 0.72 ;
+        RECT  236.54 0 236.74 0.72 ;
     END
   END reg_rdata[30]
   PIN reg_rdata[31]
@@ -1383,7 +1383,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  253.34 0 253.54 0.72 ;
+        RECT  246.14 0 246.34 0.72 ;
     END
   END reg_rdata[31]
   PIN reg_rdata[3]
@@ -1391,7 +1391,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  286.94 0 287.14 0.72 ;
+        RECT  274.94 0 275.14 0.72 ;
     END
   END reg_rdata[3]
   PIN reg_rdata[4]
@@ -1399,7 +1399,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  284.54 0 284.74 0.72 ;
+        RECT  270.14 0 270.34 0.72 ;
     END
   END reg_rdata[4]
   PIN reg_rdata[5]
@@ -1407,7 +1407,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  277.34 0 277.54 0.72 ;
+        RECT  262.94 0 263.14 0.72 ;
     END
   END reg_rdata[5]
   PIN reg_rdata[6]
@@ -1415,7 +1415,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  267.74 0 267.94 0.72 ;
+        RECT  330.14 0 330.34 0.72 ;
     END
   END reg_rdata[6]
   PIN reg_rdata[7]
@@ -1423,7 +1423,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  265.34 0 265.54 0.72 ;
+        RECT  332.54 0 332.74 0.72 ;
     END
   END reg_rdata[7]
   PIN reg_rdata[8]
@@ -1431,7 +1431,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  226.94 0 227.14 0.72 ;
+        RECT  318.14 0 318.34 0.72 ;
     END
   END reg_rdata[8]
   PIN reg_rdata[9]
@@ -1439,7 +1439,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  234.14 0 234.34 0.72 ;
+        RECT  349.34 0 349.54 0.72 ;
     END
   END reg_rdata[9]
   PIN reg_req
@@ -1447,7 +1447,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  246.14 0 246.34 0.72 ;
+        RECT  325.34 0 325.54 0.72 ;
     END
   END reg_req
   PIN reg_wdata[0]
@@ -1455,7 +1455,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  262.94 0 263.14 0.72 ;
+        RECT  222.14 0 222.34 0.72 ;
     END
   END reg_wdata[0]
   PIN reg_wdata[10]
@@ -1463,7 +1463,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  260.54 0 260.74 0.72 ;
+        RECT  219.74 0 219.94 0.72 ;
     END
   END reg_wdata[10]
   PIN reg_wdata[11]
@@ -1471,7 +1471,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  255.74 0 255.94 0.72 ;
+        RECT  306.14 0 306.34 0.72 ;
     END
   END reg_wdata[11]
   PIN reg_wdata[12]
@@ -1479,7 +1479,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  236.54 0 236.74 0.72 ;
+        RECT  214.94 0 215.14 0.72 ;
     END
   END reg_wdata[12]
   PIN reg_wdata[13]
@@ -1487,7 +1487,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  229.34 0 229.54 0.72 ;
+        RECT  286.94 0 287.14 0.72 ;
     END
   END reg_wdata[13]
   PIN reg_wdata[14]
@@ -1495,7 +1495,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  238.94 0 239.14 0.72 ;
+        RECT  210.14 0 210.34 0.72 ;
     END
   END reg_wdata[14]
   PIN reg_wdata[15]
@@ -1503,7 +1503,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  231.74 0 231.94 0.72 ;
+        RECT  212.54 0 212.74 0.72 ;
     END
   END reg_wdata[15]
   PIN reg_wdata[16]
@@ -1511,7 +1511,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  219.74 0 219.94 0.72 ;
+        RECT  205.34 0 205.54 0.72 ;
     END
   END reg_wdata[16]
   PIN reg_wdata[17]
@@ -1519,7 +1519,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  222.14 0 222.34 0.72 ;
+        RECT  207.74 0 207.94 0.72 ;
     END
   END reg_wdata[17]
   PIN reg_wdata[18]
@@ -1527,7 +1527,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  224.54 0 224.74 0.72 ;
+        RECT  195.74 0 195.94 0.72 ;
     END
   END reg_wdata[18]
   PIN reg_wdata[19]
@@ -1535,7 +1535,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  212.54 0 212.74 0.72 ;
+        RECT  198.14 0 198.34 0.72 ;
     END
   END reg_wdata[19]
   PIN reg_wdata[1]
@@ -1543,7 +1543,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  214.94 0 215.14 0.72 ;
+        RECT  193.34 0 193.54 0.72 ;
     END
   END reg_wdata[1]
   PIN reg_wdata[20]
@@ -1551,7 +1551,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  195.74 0 195.94 0.72 ;
+        RECT  186.14 0 186.34 0.72 ;
     END
   END reg_wdata[20]
   PIN reg_wdata[21]
@@ -1559,7 +1559,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  207.74 0 207.94 0.72 ;
+        RECT  183.74 0 183.94 0.72 ;
     END
   END reg_wdata[21]
   PIN reg_wdata[22]
@@ -1567,7 +1567,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  202.94 0 203.14 0.72 ;
+        RECT  188.54 0 188.74 0.72 ;
     END
   END reg_wdata[22]
   PIN reg_wdata[23]
@@ -1575,7 +1575,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  205.34 0 205.54 0.72 ;
+        RECT  178.94 0 179.14 0.72 ;
     END
   END reg_wdata[23]
   PIN reg_wdata[24]
@@ -1583,7 +1583,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  150.14 0 150.34 0.72 ;
+        RECT  181.34 0 181.54 0.72 ;
     END
   END reg_wdata[24]
   PIN reg_wdata[25]
@@ -1591,7 +1591,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  200.54 0 200.74 0.72 ;
+        RECT  128.54 0 128.74 0.72 ;
     END
   END reg_wdata[25]
   PIN reg_wdata[26]
@@ -1599,7 +1599,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  198.14 0 198.34 0.72 ;
+        RECT  171.74 0 171.94 0.72 ;
     END
   END reg_wdata[26]
   PIN reg_wdata[27]
@@ -1607,7 +1607,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  147.74 0 147.94 0.72 ;
+        RECT  138.14 0 138.34 0.72 ;
     END
   END reg_wdata[27]
   PIN reg_wdata[28]
@@ -1615,7 +1615,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  145.34 0 145.54 0.72 ;
+        RECT  166.94 0 167.14 0.72 ;
     END
   END reg_wdata[28]
   PIN reg_wdata[29]
@@ -1623,7 +1623,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  164.54 0 164.74 0.72 ;
+        RECT  142.94 0 143.14 0.72 ;
     END
   END reg_wdata[29]
   PIN reg_wdata[2]
@@ -1631,7 +1631,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  217.34 0 217.54 0.72 ;
+        RECT  169.34 0 169.54 0.72 ;
     END
   END reg_wdata[2]
   PIN reg_wdata[30]
@@ -1639,7 +1639,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  154.94 0 155.14 0.72 ;
+        RECT  130.94 0 131.14 0.72 ;
     END
   END reg_wdata[30]
   PIN reg_wdata[31]
@@ -1647,7 +1647,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  152.54 0 152.74 0.72 ;
+        RECT  140.54 0 140.74 0.72 ;
     END
   END reg_wdata[31]
   PIN reg_wdata[3]
@@ -1655,7 +1655,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  176.54 0 176.74 0.72 ;
+        RECT  159.74 0 159.94 0.72 ;
     END
   END reg_wdata[3]
   PIN reg_wdata[4]
@@ -1663,7 +1663,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  183.74 0 183.94 0.72 ;
+        RECT  133.34 0 133.54 0.72 ;
     END
   END reg_wdata[4]
   PIN reg_wdata[5]
@@ -1671,7 +1671,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  178.94 0 179.14 0.72 ;
+        RECT  157.34 0 157.54 0.72 ;
     END
   END reg_wdata[5]
   PIN reg_wdata[6]
@@ -1679,7 +1679,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  174.14 0 174.34 0.72 ;
+        RECT  154.94 0 155.14 0.72 ;
     END
   END reg_wdata[6]
   PIN reg_wdata[7]
@@ -1687,7 +1687,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  171.74 0 171.94 0.72 ;
+        RECT  152.54 0 152.74 0.72 ;
     END
   END reg_wdata[7]
   PIN reg_wdata[8]
@@ -1695,7 +1695,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  169.34 0 169.54 0.72 ;
+        RECT  150.14 0 150.34 0.72 ;
     END
   END reg_wdata[8]
   PIN reg_wdata[9]
@@ -1703,7 +1703,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  166.94 0 167.14 0.72 ;
+        RECT  147.74 0 147.94 0.72 ;
     END
   END reg_wdata[9]
   PIN reg_write
@@ -1711,7 +1711,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  162.14 0 162.34 0.72 ;
+        RECT  145.34 0 145.54 0.72 ;
     END
   END reg_write
   PIN rst_ch_n
@@ -1719,7 +1719,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  243.74 0 243.94 0.72 ;
+        RECT  258.14 0 258.34 0.72 ;
     END
   END rst_ch_n
   PIN rst_core_n
@@ -1727,7 +1727,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  334.94 0 335.14 0.72 ;
+        RECT  337.34 0 337.54 0.72 ;
     END
   END rst_core_n
   PIN rst_host_n
@@ -1735,7 +1735,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  298.94 0 299.14 0.72 ;
+        RECT  308.54 0 308.74 0.72 ;
     END
   END rst_host_n
   PIN rst_reg_n
@@ -1743,7 +1743,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  138.14 0 138.34 0.72 ;
+        RECT  135.74 0 135.94 0.72 ;
     END
   END rst_reg_n
   PIN scan_en
@@ -1759,7 +1759,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  241.34 0 241.54 0.72 ;
+        RECT  346.94 0 347.14 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1767,7 +1767,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  250.94 0 251.14 0.72 ;
+        RECT  238.94 0 239.14 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1775,7 +1775,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  210.14 0 210.34 0.72 ;
+        RECT  253.34 0 253.54 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1783,7 +1783,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  193.34 0 193.54 0.72 ;
+        RECT  248.54 0 248.74 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1791,7 +1791,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  190.94 0 191.14 0.72 ;
+        RECT  231.74 0 231.94 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1799,7 +1799,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  188.54 0 188.74 0.72 ;
+        RECT  226.94 0 227.14 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1807,7 +1807,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  181.34 0 181.54 0.72 ;
+        RECT  190.94 0 191.14 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1815,7 +1815,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  135.74 0 135.94 0.72 ;
+        RECT  229.34 0 229.54 0.72 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1823,7 +1823,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  270.14 0 270.34 0.72 ;
+        RECT  272.54 0 272.74 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1831,7 +1831,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  186.14 0 186.34 0.72 ;
+        RECT  224.54 0 224.74 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1839,7 +1839,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  140.54 0 140.74 0.72 ;
+        RECT  217.34 0 217.54 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1847,7 +1847,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  133.34 0 133.54 0.72 ;
+        RECT  202.94 0 203.14 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1855,7 +1855,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  130.94 0 131.14 0.72 ;
+        RECT  200.54 0 200.74 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1863,7 +1863,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  104.54 0 104.74 0.72 ;
+        RECT  99.74 0 99.94 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1871,7 +1871,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  68.54 0 68.74 0.72 ;
+        RECT  54.14 0 54.34 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1879,7 +1879,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  128.54 0 128.74 0.72 ;
+        RECT  176.54 0 176.74 0.72 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -1887,7 +1887,7 @@ MACRO tfi
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  157.34 0 157.54 0.72 ;
+        RECT  162.14 0 162.34 0.72 ;
     END
   END test_mode
   PIN VSS
