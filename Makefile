@@ -117,12 +117,15 @@ $(BUILD)/5_route.odb: $(BUILD)/route.md5
 	$(call stage,route)
 
 # the last violations are repaired on the routed database, and its result is the final layout
-# in two rounds, the second on the first's result extracted again (eco.tcl)
+# in three rounds, each on the one before extracted again (eco.tcl); a round with nothing to
+# repair only saves its input. Run X's second round left 2 nets over the antenna ratio
 $(BUILD)/6_eco.odb: $(BUILD)/eco.md5
 	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_route.spef $(call stage,extract)
 	ECO_INPUT=5_route ECO_OUTPUT=6_eco_1 ECO_TAG=eco $(call stage,eco)
 	EXTRACT_DB=6_eco_1.odb EXTRACT_SPEF=6_eco_1.spef $(call stage,extract,extract_eco)
-	ECO_INPUT=6_eco_1 ECO_OUTPUT=6_eco ECO_TAG=eco2 $(call stage,eco,eco2)
+	ECO_INPUT=6_eco_1 ECO_OUTPUT=6_eco_2 ECO_TAG=eco2 $(call stage,eco,eco2)
+	EXTRACT_DB=6_eco_2.odb EXTRACT_SPEF=6_eco_2.spef $(call stage,extract,extract_eco2)
+	ECO_INPUT=6_eco_2 ECO_OUTPUT=6_eco ECO_TAG=eco3 $(call stage,eco,eco3)
 
 # the final database and DEF, with no net named as a cell (names.tcl)
 $(BUILD)/final.odb: $(BUILD)/names.md5

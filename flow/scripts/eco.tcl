@@ -160,11 +160,25 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || [dict size $ante
   set diodes 0
   dict for {name net} $long_nets {
     foreach pin [$net getITerms] {
-      if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
-      if {[[$pin getInst] getMaster] eq $diode_master} continue
+      if {![$pin isInputSignal] || [[[$pin getInst] getMaster] eq $diode_master} continue
+      lassign [[$pin getInst] getLocation] x y
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        # an SRAM input over the ratio gets its diode just off the bank's edge by the pin: run X's
+        # second round left A_DIN[47] of bank 0 at 227 on Metal3 with diodes on the gates only
+        if {![dict exists $antenna_nets $name]} continue
+        set pin_box [$pin getBBox]
+        set bank_box [[$pin getInst] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set dbu [$block getDbUnitsPerMicron]
+        if {$pin_y - [$bank_box yMin] < [$bank_box yMax] - $pin_y} {
+          set y [expr {[$bank_box yMin] - 4 * $dbu}]
+        } else {
+          set y [expr {[$bank_box yMax] + $dbu}]
+        }
+      }
       # a later round's diodes take its own prefix, since the first round's names stand
       set diode [odb::dbInst_create $block $diode_master [expr {$eco_tag eq "eco" ? "eco_diode_$diodes" : "${eco_tag}_diode_$diodes"}]]
-      lassign [[$pin getInst] getLocation] x y
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
