@@ -301,7 +301,7 @@ lanes no earlier than four cycles after it.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 18fd8fc. A later change needs a reason from a
+The RTL is frozen at commit 34e2218. A later change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 Clocks, resets and modes

@@ -192,10 +192,14 @@ counts as signed off.
 
 ## RTL freeze
 
-The RTL is frozen at commit 18fd8fc. A later RTL change needs a reason from
+The RTL is frozen at commit 34e2218. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit. Since the first
-freeze (commit 7f64080) two changes have been made: the per-lane pass code
-and first-symbol flag (commit 6cbfd5d), for run F's sign-off setup report,
-and the per-head readout, the fill's single buffer choice and the drain
-marks kept across a core reset (commit 18fd8fc), for three faults at the
-ports, each shown by a bench run that fails on the RTL before it.
+freeze (commit 7f64080) these changes have been made, each for a failure
+that a report or a bench run showed:
+
+| commit | change | reason |
+|---|---|---|
+| 6cbfd5d | per-lane pass code and first-symbol flag | run F's sign-off setup report |
+| 18fd8fc | per-head readout, the fill's single buffer choice, drain marks kept across a core reset | three faults at the ports, each failing a bench run (runs/r11) |
+| 3d24c0c | a head starts a frame only with four symbols in its FIFO | `make late-sync` failed at synchronizer seed 3 (runs/r11) |
+| 34e2218 | a frame left in readout by a core reset is decided four clk_core cycles after the reset ends | with clk_ch stopped, a core reset held every report and host_ready (bench run `reset_core`, runs/r12) |
