@@ -160,7 +160,7 @@ if {$setup < $margin_setup || $hold < 0.0 || $electrical > 0 || [dict size $ante
   set diodes 0
   dict for {name net} $long_nets {
     foreach pin [$net getITerms] {
-      if {![$pin isInputSignal] || [[[$pin getInst] getMaster] eq $diode_master} continue
+      if {![$pin isInputSignal] || [[$pin getInst] getMaster] eq $diode_master} continue
       lassign [[$pin getInst] getLocation] x y
       if {[[[$pin getInst] getMaster] isBlock]} {
         # an SRAM input over the ratio gets its diode just off the bank's edge by the pin: run X's
