@@ -299,13 +299,13 @@ Clocks
 ------
 
 The block has five clock pins and a tree for each functional domain. clk_core
-runs from its pin along the centre channel to its multiplexer and from there
-on a trunk of sg13g2_buf_16 stages to the taps (:doc:`specification`, section
+runs from its pin to its multiplexer by the west strip and from there on a
+trunk of sg13g2_buf_16 stages to the taps (:doc:`specification`, section
 "Clock distribution"). clk_host, clk_ch and clk_reg start at their
 multiplexers in the south band. In shift, clk_test reaches every domain
 through the same multiplexers.
 
-.. list-table:: Clock arrival at the sinks (ns from the clock pin), run U
+.. list-table:: Clock arrival at the sinks (ns from the clock pin), run X
    :header-rows: 1
 
    * - clock
@@ -317,73 +317,73 @@ through the same multiplexers.
      - latest
      - SRAM clock pins
    * - clk_core
-     - 4,457 registers, 8 SRAMs
+     - 4,450 registers, 8 SRAMs
      - slow
-     - 2.452
-     - 2.677
-     - 2.544
-     - 2.883
-     - 2.452 to 2.863
+     - 2.077
+     - 2.257
+     - 2.142
+     - 2.411
+     - 2.077 to 2.405
    * - clk_core
-     - 4,457 registers, 8 SRAMs
+     - 4,450 registers, 8 SRAMs
      - fast
-     - 1.098
-     - 1.191
-     - 1.131
-     - 1.307
-     - 1.098 to 1.307
+     - 0.928
+     - 0.995
+     - 0.944
+     - 1.126
+     - 0.929 to 1.126
    * - clk_host
      - 1,357 registers
      - slow
-     - 1.703
-     - 1.788
-     - 1.698
-     - 1.882
+     - 1.544
+     - 1.736
+     - 1.646
+     - 1.784
      -
    * - clk_host
      - 1,357 registers
      - fast
-     - 0.712
-     - 0.743
-     - 0.706
-     - 0.777
+     - 0.652
+     - 0.725
+     - 0.688
+     - 0.747
      -
    * - clk_ch
      - 161 registers
      - slow
-     - 1.130
-     - 1.153
-     - 1.091
-     - 1.206
+     - 1.036
+     - 1.065
+     - 1.007
+     - 1.116
      -
    * - clk_ch
      - 161 registers
      - fast
-     - 0.482
-     - 0.489
-     - 0.463
-     - 0.510
+     - 0.441
+     - 0.450
+     - 0.426
+     - 0.469
      -
    * - clk_reg
      - 130 registers
      - slow
-     - 0.745
-     - 0.773
-     - 0.731
-     - 0.797
+     - 0.811
+     - 0.832
+     - 0.786
+     - 0.862
      -
    * - clk_reg
      - 130 registers
      - fast
-     - 0.305
-     - 0.325
-     - 0.309
-     - 0.337
+     - 0.340
+     - 0.350
+     - 0.330
+     - 0.361
      -
 
 The rows are the project's clock report (``make clock-report``,
-tests/clock/clock_report.tcl) on run U's final database (after the ECO's
-second round, runs/r11), one OpenROAD session
+tests/clock/clock_report.tcl) on run X's final database (after the ECO's
+second round, runs/r12), one OpenROAD session
 for each corner with the func SDC read after the tree, that corner's Liberty
 only (standard cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at
 slow 1.08 V 125 C or fast 1.32 V -55 C) and the flow's extraction at that
@@ -395,13 +395,11 @@ out. The midway column is the registers' mean latency halfway between early
 and late, which carries no derate; the port budgets count from it (section
 "Port timing"), and the chip's tree balances each interface against that
 figure of its domain at the corner in use. It agrees with the sign-off's own
-clock arrival figures of run U to the picosecond (clk_core 2.544 ns at slow).
+clock arrival figures of run X to the picosecond (clk_core 2.142 ns at slow).
 
 Clock nets are routed on Metal4 and Metal5 only (:doc:`specification`,
-section "Floorplan"). clk_core's latest sink at slow, 2.883 ns, is over the
-block's target of 2.7 ns (open in signoff/pending, runs/r08 to runs/r11); at
-fast it is 1.307 ns. Run M's figures, for the RTL before commit 18fd8fc, put
-it at 2.825 ns at slow and 1.265 ns at fast.
+section "Floorplan"). clk_core's latest sink at slow, 2.411 ns, is within the
+block's target of 2.7 ns; at fast it is 1.126 ns.
 
 Port timing
 -----------
@@ -414,8 +412,8 @@ latencies over the domain's registers at the corner in use. Both SDC files
 get that pin from ``at_mean_arrival`` in the sign-off helper that they source
 (/opt/signoff/sdc.tcl), and the mean leaves out the macros and clock gates. A
 host input delay of 6.5 ns therefore counts from the clk_host edge at the
-block's mean host register, which comes about 1.698 ns after the edge at the
-clk_host pin at slow in run U (the clock report's midway mean).
+block's mean host register, which comes about 1.646 ns after the edge at the
+clk_host pin at slow in run X (the clock report's midway mean).
 When the chip clocks its own registers on an interface at the block's mean
 arrival without derate, the budgets hold as written.
 

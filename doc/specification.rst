@@ -7,10 +7,10 @@ manager in 64-bit words, stores each frame in a double-buffered store of eight
 512 x 64 SRAMs, adds C3 parity across tracks and C2 parity down columns, and
 streams the tracks as sync blocks with C1 parity, a header and a scrambler to
 four write heads. It is one flat block in IHP SG13G2, timed at 115 MHz on
-clk_core (slow corner, 1.08 V, 125 C). It is not signed off. Its one open
-target is clk_core's insertion delay in the project's own clock report,
-2.883 ns against 2.7 ns in run U. The ports and registers are given in
-:doc:`interface`.
+clk_core (slow corner, 1.08 V, 125 C). It is not signed off: its layout in
+run X leaves two nets over the antenna ratio and one output over its
+capacitance limit after the ECO (runs/r12). The ports and registers are given
+in :doc:`interface`.
 
 Frame format
 ------------
@@ -556,17 +556,22 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 Nothing upright crosses a macro, so clk_core's tree runs on a planned trunk
-of sg13g2_buf_16 stages: from the root at the clk_core multiplexer in the
-centre channel, along that channel to the free strips beside the column, and
-up and down each strip as a balanced tree (strip end, branch, leaf) to the
-heights of the four pair channels. Each leaf drives taps, one for each group
-of sinks that no macro divides (a zone of a band, or one half of a channel);
-the clock gates hang on the branches, one level above the leaves, since a
-gate and its own tree follow them. Every tap and every gate has a tree of its
-own at the kit's fanout limit of 8, and a tap or gate whose sinks end early
-gets a chain of delay buffers ahead of its tree (flow/scripts/trunk.tcl and
-cts.tcl, runs/r06). The other domains' trees start at their multiplexers in
-the south band.
+of sg13g2_buf_16 stages. The clk_core multiplexer and the root stand in the
+centre channel beside the free strip of the side with more clock gates (the
+west). From there the trunk runs along that channel to both strips, and up
+and down each strip as a balanced tree (strip end, a buffer for each half of
+a strip with more than four branches, branch, leaf) to the heights of the
+four pair channels. Each leaf drives taps, one for each group of sinks that
+no macro divides (a zone of a band, or one half of a channel). The clock
+gates hang on the branches, one level above the leaves, or on gate branches
+beside them, since a gate and its own tree follow them. Every tap and every
+clock gate has a tree of its own at the kit's fanout limit of 8. A gate
+whose sinks spread over more than 800 um (the fill entry gates, the pass
+data and hold gates) gets a tree of three levels instead, with one
+sg13g2_buf_16 for each part of at most 300 um along the band. A tap or gate
+whose sinks end early gets a chain of delay buffers ahead of its tree
+(flow/scripts/trunk.tcl and cts.tcl, runs/r09, runs/r12). The other domains'
+trees start at their multiplexers in the south band.
 
 Test
 ----

@@ -377,10 +377,30 @@ included.
      - 0 markers after 10 passes and after each of three antenna rounds (87, 15, 5 nets over); 2 nets over the ratio after the route stage; ECO: 0 markers, 0 antenna nets
      - 26,136 cells after synthesis, 57.6% routed; SIGNOFF PASS (30 checks); clock report fails on clk_core 2.883 ns
 
+   * - r12 run X, run P's tree on 34e2218's RTL (8 threads)
+     - d4aa16e, sign-off at 3ee93b4
+     - sign-off (see r12)
+     - +0.333 (placed); +0.073 (after the tree); -2.890, +0.079 repaired (global route); -0.044 (routed, extracted); +0.2045 (final, sign-off); setup +0.204 at the ECO's second round
+     - 0.0 (placed)
+     - +0.047 (after the tree), +0.0222 (final, fast)
+     - 0 (5,127,436 um of wire)
+     - 0 markers after 10 passes and after each of three antenna rounds (86, 11, 1 nets over); ECO: 0 markers, 2 nets over the antenna ratio
+     - 25,944 cells after synthesis, 57.5% routed; SIGNOFF FAIL (antenna, electrical); clock report passes (clk_core 2.411 ns)
+
+   * - r12 run Y, 34e2218's RTL with run U's tree (6 threads)
+     - 34e2218
+     - sign-off (stopped)
+     - +0.333 (placed); -3.197, +0.080 repaired (global route)
+     - 0.0 (placed)
+     - not read
+     - 0 (5,109,084 um of wire)
+     - 0 markers after 10 passes and after each of three antenna rounds (94, 15, 4 nets over)
+     - stopped once run X had routed clean
+
 Records: r01_trial_placement.rst, r02_function.rst, r03_placement_closure.rst,
 r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
-r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst, r10_insertion_routing.rst, r11_port_faults.rst; sign-off excerpts of run D: r05_signoff.txt,
+r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst, r10_insertion_routing.rst, r11_port_faults.rst, r12_core_reset_and_tree.rst; sign-off excerpts of run D: r05_signoff.txt,
 of run F: r06_signoff.txt, of run K: r07_signoff.txt, of run L (L2):
 r08_signoff.txt, of the release run on run L: r08_release.txt, of run M: r09_signoff.txt,
-and of the release run on run M: r09_release.txt; runs/signoff.csv is
-written by run M's ``signoff run --record`` (equal to sign-off L2's).
+of run U: r11_signoff.txt, of run X: r12_signoff.txt, and of the release run on run M: r09_release.txt; runs/signoff.csv is
+written by run U's ``signoff run --record``.

@@ -8,60 +8,60 @@ columns, and streams sync blocks with RS(72,64) parity, a header and a
 scrambler to four write heads. It is one flat block, `tfi`, in IHP SG13G2 at
 115 MHz on clk_core (slow corner, 1.08 V, 125 C).
 
-The block is not signed off. Its RTL was changed for three faults at the
-ports and a frame start that underran with a late synchronizer (commits
-18fd8fc and 3d24c0c, runs/r11), and the block was laid out again. Run U, the
-new layout, reads **SIGNOFF PASS** in func and shift, 30 checks passed
-(frozen, levels, faults and record not applicable; runs/r11_signoff.txt),
-and every one of the project's own scripts passes on it but the clock
-report: clk_core's insertion delay is 2.883 ns at slow with maximum RC
-against 2.7 ns, so `make signoff` exits non-zero, and the target stands in
-`signoff/pending`. Release 1.0 (run M) is the layout of the RTL before the
-change.
+The block is not signed off. Its RTL was changed for a core reset that,
+with clk_ch stopped, held every frame report and host_ready (commit 34e2218,
+runs/r12), and the block was laid out again with the clock tree of run P
+(commit d4aa16e). Run X, the new layout, routes clean and meets every target
+of the project's own scripts, clk_core's insertion delay among them (2.411
+ns at slow with maximum RC, against 2.7). Its sign-off reads **SIGNOFF
+FAIL** on two checks of 30: two nets over the antenna ratio left by the
+ECO's rounds (one of them at an SRAM input, which the ECO gave no diode) and
+one output at 301.4 fF against 300 (runs/r12). Both stand in
+`signoff/pending`. The ECO of commit 0f19444 gives SRAM inputs over the ratio
+a diode and runs a third round; it has not yet been signed off. Release 1.0
+(run M) is the layout of the RTL before commit 18fd8fc.
 
-![routed layout of run U, clock nets drawn](runs/tfi_routed.png)
+![routed layout of run X, clock nets drawn](runs/tfi_routed.png)
 
 ## Targets and results
 
-Run U (runs/r11) is `make signoff THREADS=6 SIGNOFF_FLAGS=--record` from a
-clone of commit 5b996bb beside the project with its own empty build folder,
-through the route stage; the ECO's two rounds, the final database, the
-views and the sign-off were then run again in that build at commit c41f5ee,
-at commits b7eb677 and c41f5ee, whose flow, constraints, RTL, testbench
-and views main keeps (commit 5b996bb's flow equals main's but for the ECO
-script of b7eb677, and its testbench lacks the underrun run of 2965a72). The RTL is that of commit
-3d24c0c. Function figures are the same sign-off's checks.
+Run X (runs/r12) is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
+clone of commit d4aa16e beside the project with its own empty build folder;
+its views were then committed (3ee93b4) and the sign-off and the project's
+own scripts ran again in that build at 3ee93b4, whose flow, constraints, RTL
+and testbench equal d4aa16e's. The RTL is that of commit 34e2218. Function
+figures are the same sign-off's checks.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run U |
-| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, run U |
-| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,675 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run U |
-| coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | run U |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run U |
-| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 26,136 cells after synthesis, 23,921 logic cells (sign-off's count), 40,203 placed instances, LANES 8 | run U |
-| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run U (floorplan.tcl since eb96e47) |
-| utilization | 52% at the floorplan | 57.6% routed | run U, `make clock-report` |
-| setup at slow, func | 8.695 ns, slack not negative | +0.0838 ns (worst at slow, func) | run U |
-| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.0893 ns slow, +0.0612 typical, +0.0331 fast) | run U |
-| routing | no violation | none (0 markers after the route stage and after the ECO) | run U |
-| antenna | ratio at most 200 | none over (2 nets after the route stage, 7 after the ECO's first round, 0 after its second) | run U |
-| DRC, LVS | clean | DRC clean (density not checked); LVS clean | run U |
-| clocks | built tree, clock slew at typical at most 150 ps, port skew | met (clock slew 71.5 ps, port skew 0.139 ns) | run U |
-| electrical | Liberty's slew, capacitance and fanout (8) | none over at any corner | run U |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels, faults, record not applicable) | run U, runs/r11_signoff.txt |
-| power | from the workload, 95% of pins annotated | 44.03 mW (clock 19.35, sequential 15.69, macros 4.77, combinational 4.21); run M 41.16 (clock 17.19) | run U |
-| static IR drop | 2.5% per rail | 0.13% (1.51 mV) | run U |
-| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | clk_core insertion 2.883 ns (misses 2.7) and skew 0.430 ns; clk_host 1.882, 0.179; clk_ch 1.206, 0.076; clk_reg 0.797, 0.052; at fast clk_core 1.307, 0.209 | `make clock-report` on the extracted final layout at maximum RC, run U |
-| scan shift | every chain shifts | 8 chains of 761 and 762 flops, 2,318 shift cycles | `make scan-sim`, final netlist, run U |
-| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run U |
-| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,146 of 6,146 | `make shift-sce`, final netlist, run U |
-| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 33 of 33 (11 runs, 3 seeds) | `make late-sync`, run U |
-| timing models | within 5 ps of the block at 24 ports | worst 2.73 ps at slow, 2.65 ps at fast (70 figures) | `make views-check`, run U |
+| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run X |
+| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, run X |
+| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,660 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run X |
+| coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | run X |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run X |
+| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,944 cells after synthesis, 23,782 logic cells (sign-off's count), 39,906 placed instances, LANES 8 | run X |
+| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run X (floorplan.tcl since eb96e47) |
+| utilization | 52% at the floorplan | 57.5% routed | run X, `make clock-report` |
+| setup at slow, func | 8.695 ns, slack not negative | +0.2045 ns (worst at slow, func) | run X |
+| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.1872 ns slow, +0.1061 typical, +0.0222 fast) | run X |
+| routing | no violation | none (0 markers after the route stage and after each ECO round) | run X |
+| antenna | ratio at most 200 | **2 nets over** (0 after the route stage, 2 after each of the ECO's two rounds: 227.5 at bank 0's A_DIN[47], 424.9 at a bank 1 write register) | run X |
+| DRC, LVS | clean | DRC clean (density not checked); LVS clean | run X |
+| clocks | built tree, clock slew at typical at most 150 ps, port skew | met (clock slew 92.8 ps, port skew 0.130 ns) | run X |
+| electrical | Liberty's slew, capacitance and fanout (8) | **1 pin over**: _26712_/X 301.4 fF against 300 at slow, func and shift | run X |
+| sign-off in func and shift | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed, antenna and electrical failed (frozen, levels, faults, record not applicable) | run X, runs/r12_signoff.txt |
+| power | from the workload, 95% of pins annotated | 40.98 mW (clock 16.32, sequential 15.76, macros 4.77, combinational 4.14); run U 44.03 (clock 19.35) | run X |
+| static IR drop | 2.5% per rail | 0.12% (1.44 mV) | run X |
+| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | met: clk_core insertion 2.411 ns, skew 0.333 ns; clk_host 1.784, 0.240; clk_ch 1.116, 0.080; clk_reg 0.862, 0.051; at fast clk_core 1.126, 0.198 | `make clock-report` on the extracted final layout at maximum RC, run X |
+| scan shift | every chain shifts | 8 chains of 761 and 762 flops, 2,318 shift cycles | `make scan-sim`, final netlist, run X |
+| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run X |
+| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,147 of 6,147 | `make shift-sce`, final netlist, run X |
+| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 33 of 33 (11 runs, 3 seeds) | `make late-sync`, run X |
+| timing models | within 5 ps of the block at 24 ports | worst 1.92 ps at slow, 2.21 ps at fast (70 figures) | `make views-check`, run X |
 
-The flow's own final timing (`make report`, run U) reads func setup +0.0838
-ns at slow and +2.6694 at fast, hold +0.0893 and +0.0331 ns, against the
-sign-off's +0.083821, +2.651245, +0.08929 and +0.033084: at most 18.2 ps
+The flow's own final timing (`make report`, run X) reads func setup +0.2045
+ns at slow and +2.6678 at fast, hold +0.1872 and +0.0222 ns, against the
+sign-off's +0.204515, +2.662564, +0.187184 and +0.022222: at most 5.2 ps
 apart (fast setup), within the 25 ps allowed.
 
 ## Release 1.0
@@ -124,27 +124,24 @@ ports (doc/integration.rst, Views).
 
 ## Status
 
-Sign-off passes in both modes on run U, the layout of the mended RTL
-(runs/r11), as it did on run M for Release 1.0 (runs/r09). The route
-stage's markers, which had gathered in every run since F at the mouth of the
-channel of banks 4 and 5 in the west band, are gone: global placement holds
-that mouth to 35% density (place.tcl), and the route stage ended with no
-marker. The ECO now also gives diodes and new wires to the nets over the
-antenna ratio on its input, and moves a buffer that stands far from its
-driver beside it. The drivers of the long bank buses are made stronger where
-they stand, at placement, after global route and in the ECO. Clock nets are
-routed on Metal4 and Metal5 and the clock gates hang on branches by channel,
-which keeps clk_core's skew within 0.6 ns; its insertion delay is the one
-target still missed. The CI run (`.ci/run`) covers the function checks, the
-flow through placement with the early sign-off, the floorplan check, the
-late-synchronizer bench runs and the bad-input cases of the project's own
-checks.
+Run X, the layout of the RTL of commit 34e2218 with the clock tree of run P,
+routes clean: the route stage ended with no marker after its ten passes and
+after each of its three antenna rounds, and with no net over the antenna
+ratio. Run P's tree had failed only at the mouth of the channel of banks 4
+and 5 in the west band, which global placement now holds to 35% density
+(place.tcl). Global route's Metal5 capacity is lowered over the two 9 um bank
+channels in the route stage and in the ECO. clk_core's insertion delay is
+2.411 ns at slow, so every target of the project's own scripts is met.
+Sign-off fails on two nets over the antenna ratio after the ECO and on one
+output 1.4 fF over its capacitance limit (signoff/pending). The ECO of
+commit 0f19444 (a diode beside an SRAM input over the ratio and a third
+round) runs on a copy of run X's routed database. The CI run (`.ci/run`)
+covers the function checks, the flow through placement with the early
+sign-off, the floorplan check, the late-synchronizer bench runs and the
+bad-input cases of the project's own checks.
 
 Known weaknesses, not yet mended:
 
-- clk_core's insertion delay, 2.883 ns at slow on run U (2.825 on run M).
-  The tree of commit bc97304 took it to 2.391 ns on run N and 2.345 ns on
-  run P, but neither routed clean (runs/r09, runs/r10).
 - The ECO reads the routed extraction of a database in which about 500 nets
   share a cell's name (names.tcl renames them only in the final database),
   so OpenSTA warns (STA-1652) on their nodes.
@@ -156,10 +153,16 @@ Known weaknesses, not yet mended:
   buffer's frame drains (the second way to free both buffers on consecutive
   cycles) needs cycle-exact core timing that the ports do not give, so no
   bench run reaches it; the mend covers it by construction.
-- Scripts of earlier attempts that the current flow does not use stay in
-  the history only: the ECO's marker repair and route-stage Metal5 channel
-  adjustment of commits 446ad69 and c102a88 (reverted at 25b3585), and the
-  address fence over banks 3 and 4 of runs R and S (runs/r11).
+- The bench run `reset_core` bounds the reports after a core reset by 71
+  clk_host cycles, the interface's figure for the report path after
+  rst_host_n, since the interface states none for rst_core_n. Its cases with
+  clk_ch stopped take frame A at head 0's symbols 3,400 to 4,200 (so that
+  frame B has finished its passes), stop clk_ch before the core reset in
+  every case, and draw each range once (one seed).
+- The ECO marker repair of commit c102a88 is kept as a patch in eco/earlier
+  (base 446ad69), outside make and CI. The address fence over banks 3 and 4
+  of runs R and S was never committed; its figures are in runs/r10 (trial
+  W) and runs/r11.
 
 ## Documents
 
@@ -170,6 +173,7 @@ Known weaknesses, not yet mended:
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/integration.rst | outline, pins, keep-outs, clocks, resets, scan, power and views for the chip level |
 | runs/ | the run table and the record of each run that decided something |
+| eco/earlier/ | patches of earlier ECO scripts that the current flow does not use, with the commit each applies to |
 
 ## Tools
 
@@ -185,8 +189,8 @@ counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: function checks, flow through placement, early sign-off, the floorplan check, the late-resolving synchronizer runs, and the own checks' bad inputs (floorplan, stop-restart, shift SCE, late synchronizer) |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, databases under build/tfi/ |
-| `make cts`, `make route`, `make eco`, `make report`, `make gds`, `make views` | clock tree, routing (`ROUTE_ITERATIONS` router passes, 10 by default), the ECO on the routed database in two rounds, final timing from extraction in each mode and corner, GDS, and the views for the chip level |
-| `make signoff` | the whole flow, the views and `signoff run signoff/tfi.toml` with the project's own scripts: scan shift, four-state reset, the shift-mode SCE check, the late-synchronizer bench runs, the clock report, the views check and the stop-restart figures; `BUILD=` names another build folder, `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `THREADS=8` is the count that runs E to N used |
+| `make cts`, `make route`, `make eco`, `make report`, `make gds`, `make views` | clock tree, routing (`ROUTE_ITERATIONS` router passes, 10 by default), the ECO on the routed database in three rounds, final timing from extraction in each mode and corner, GDS, and the views for the chip level |
+| `make signoff` | the whole flow, the views and `signoff run signoff/tfi.toml` with the project's own scripts: scan shift, four-state reset, the shift-mode SCE check, the late-synchronizer bench runs, the clock report, the views check and the stop-restart figures; `BUILD=` names another build folder, `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `THREADS=8` is the count that runs E to N and X used |
 | `make scan-sim`, `make xprop`, `make shift-sce`, `make clock-report`, `make late-sync`, `make views-check` | the project's own checks: scan shift through all eight chains, the four-state reset simulation, SCE at logic 1 on every scan flop and clock gate under the shift constraints (the proof behind the shift mode's hold exception), skew, insertion delay and utilization by domain, every bench run with synchronizers that resolve a cycle late, and the timing models against the block |
 | `make calibrate CALIBRATE_BUILD=...` | the wire estimates' scale factors (flow/scripts/wire_rc.tcl) from a finished build's extraction |
 
