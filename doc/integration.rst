@@ -305,7 +305,7 @@ trunk of sg13g2_buf_16 stages to the taps (:doc:`specification`, section
 multiplexers in the south band. In shift, clk_test reaches every domain
 through the same multiplexers.
 
-.. list-table:: Clock arrival at the sinks (ns from the clock pin), run X
+.. list-table:: Clock arrival at the sinks (ns from the clock pin), run X2
    :header-rows: 1
 
    * - clock
@@ -319,24 +319,24 @@ through the same multiplexers.
    * - clk_core
      - 4,450 registers, 8 SRAMs
      - slow
-     - 2.077
+     - 2.074
      - 2.257
-     - 2.142
-     - 2.411
-     - 2.077 to 2.405
+     - 2.143
+     - 2.409
+     - 2.074 to 2.403
    * - clk_core
      - 4,450 registers, 8 SRAMs
      - fast
-     - 0.928
+     - 0.927
      - 0.995
      - 0.944
-     - 1.126
-     - 0.929 to 1.126
+     - 1.125
+     - 0.927 to 1.125
    * - clk_host
      - 1,357 registers
      - slow
      - 1.544
-     - 1.736
+     - 1.735
      - 1.646
      - 1.784
      -
@@ -345,7 +345,7 @@ through the same multiplexers.
      - fast
      - 0.652
      - 0.725
-     - 0.688
+     - 0.687
      - 0.747
      -
    * - clk_ch
@@ -353,8 +353,8 @@ through the same multiplexers.
      - slow
      - 1.036
      - 1.065
-     - 1.007
-     - 1.116
+     - 1.008
+     - 1.117
      -
    * - clk_ch
      - 161 registers
@@ -362,7 +362,7 @@ through the same multiplexers.
      - 0.441
      - 0.450
      - 0.426
-     - 0.469
+     - 0.470
      -
    * - clk_reg
      - 130 registers
@@ -382,8 +382,8 @@ through the same multiplexers.
      -
 
 The rows are the project's clock report (``make clock-report``,
-tests/clock/clock_report.tcl) on run X's final database (after the ECO's
-second round, runs/r12), one OpenROAD session
+tests/clock/clock_report.tcl) on run X2's final database (after the ECO's
+third round, runs/r12), one OpenROAD session
 for each corner with the func SDC read after the tree, that corner's Liberty
 only (standard cells at slow 1.08 V 125 C or fast 1.32 V -40 C, the macros at
 slow 1.08 V 125 C or fast 1.32 V -55 C) and the flow's extraction at that
@@ -395,11 +395,11 @@ out. The midway column is the registers' mean latency halfway between early
 and late, which carries no derate; the port budgets count from it (section
 "Port timing"), and the chip's tree balances each interface against that
 figure of its domain at the corner in use. It agrees with the sign-off's own
-clock arrival figures of run X to the picosecond (clk_core 2.142 ns at slow).
+clock arrival figures of run X2 to the picosecond (clk_core 2.143 ns at slow).
 
 Clock nets are routed on Metal4 and Metal5 only (:doc:`specification`,
-section "Floorplan"). clk_core's latest sink at slow, 2.411 ns, is within the
-block's target of 2.7 ns; at fast it is 1.126 ns.
+section "Floorplan"). clk_core's latest sink at slow, 2.409 ns, is within the
+block's target of 2.7 ns; at fast it is 1.125 ns.
 
 Port timing
 -----------
@@ -413,7 +413,7 @@ get that pin from ``at_mean_arrival`` in the sign-off helper that they source
 (/opt/signoff/sdc.tcl), and the mean leaves out the macros and clock gates. A
 host input delay of 6.5 ns therefore counts from the clk_host edge at the
 block's mean host register, which comes about 1.646 ns after the edge at the
-clk_host pin at slow in run X (the clock report's midway mean).
+clk_host pin at slow in run X2 (the clock report's midway mean).
 When the chip clocks its own registers on an interface at the block's mean
 arrival without derate, the budgets hold as written.
 

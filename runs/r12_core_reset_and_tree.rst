@@ -150,18 +150,25 @@ again). Its rounds, from their logs::
   eco: before, setup 0.205 ns, hold 0.024 ns, 1 slew and capacitance misses, 2 nets over the antenna ratio
   eco: 7 diodes on 3 touched nets over 150 um or over the antenna ratio
 
-The third round, its final database and sign-off had not ended when this
-record was written.
+In the third round the driver of _26712_ was made stronger (its second pass
+found no pin over), the ECO's check found 0 nets over the antenna ratio, and
+the router left no marker. The flow's final timing on run X2 reads func setup
++0.2049 ns at slow and +2.6678 at fast, hold +0.1872 and +0.0252 ns. Its
+sign-off (views of commit 3400897) first failed antenna and electrical only
+on their pending rows ("nothing fails under the pending row"), and ran again
+with signoff/pending empty (commit 5534ecb): antenna 1 of 1, electrical 19 of
+19 passed. The project's clock report on run X2::
+
+  ok   clk_core       sinks  4458  insertion 2.409 ns  skew 0.335 ns  slow
+  ok   clk_core       sinks  4458  insertion 1.125 ns  skew 0.198 ns  fast
 
 5. Open
 -------
 
-- Run X's sign-off fails on antenna (2 nets) and electrical (1 pin at
-  301.4 fF against 300), signoff/pending. The ECO of 0f19444 is to be
-  signed off on its third round's result.
+- Run X2's sign-off had not ended when this record was written.
 - No single ``make signoff`` of one commit has run: run X's route stage ran
   at d4aa16e and its sign-off at 3ee93b4, whose flow equals d4aa16e's, and
-  the ECO of 0f19444 runs in a copy of run X's build. ``signoff run
+  the ECO of 0f19444 ran in a copy of run X's build (run X2). ``signoff run
   --release`` was not run.
 - The bench's bound on the reports after a core reset (71 clk_host cycles)
   is borrowed from rst_host_n's figure; the cases with clk_ch stopped draw

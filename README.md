@@ -16,9 +16,11 @@ of the project's own scripts, clk_core's insertion delay among them (2.411
 ns at slow with maximum RC, against 2.7). Its sign-off reads **SIGNOFF
 FAIL** on two checks of 30: two nets over the antenna ratio left by the
 ECO's rounds (one of them at an SRAM input, which the ECO gave no diode) and
-one output at 301.4 fF against 300 (runs/r12). Both stand in
-`signoff/pending`. The ECO of commit 0f19444 gives SRAM inputs over the ratio
-a diode and runs a third round; it has not yet been signed off. Release 1.0
+one output at 301.4 fF against 300 (runs/r12). Run X2, the ECO of commit
+0f19444 on run X's routed database (a diode beside an SRAM input over the
+ratio, and a third round), clears both: its sign-off passes antenna and
+electrical, and `signoff/pending` is empty. The rest of run X2's sign-off
+had not ended at this commit, and the tables below give run X. Release 1.0
 (run M) is the layout of the RTL before commit 18fd8fc.
 
 ![routed layout of run X, clock nets drawn](runs/tfi_routed.png)
@@ -132,10 +134,9 @@ and 5 in the west band, which global placement now holds to 35% density
 (place.tcl). Global route's Metal5 capacity is lowered over the two 9 um bank
 channels in the route stage and in the ECO. clk_core's insertion delay is
 2.411 ns at slow, so every target of the project's own scripts is met.
-Sign-off fails on two nets over the antenna ratio after the ECO and on one
-output 1.4 fF over its capacitance limit (signoff/pending). The ECO of
-commit 0f19444 (a diode beside an SRAM input over the ratio and a third
-round) runs on a copy of run X's routed database. The CI run (`.ci/run`)
+Run X's sign-off failed on two nets over the antenna ratio after the ECO
+and on one output 1.4 fF over its capacitance limit; run X2 (the ECO of
+commit 0f19444 on a copy of run X's routed database) passes both checks. The CI run (`.ci/run`)
 covers the function checks, the flow through placement with the early
 sign-off, the floorplan check, the late-synchronizer bench runs and the
 bad-input cases of the project's own checks.
