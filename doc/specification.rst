@@ -7,9 +7,8 @@ manager in 64-bit words, stores each frame in a double-buffered store of eight
 512 x 64 SRAMs, adds C3 parity across tracks and C2 parity down columns, and
 streams the tracks as sync blocks with C1 parity, a header and a scrambler to
 four write heads. It is one flat block in IHP SG13G2, timed at 115 MHz on
-clk_core (slow corner, 1.08 V, 125 C). It is not yet signed off: run X2,
-its current layout, had passed every sign-off check that had ended when this
-was written (runs/r12). The ports and registers are given
+clk_core (slow corner, 1.08 V, 125 C). Its layout, run X2, passes sign-off
+in both modes (runs/r12). The ports and registers are given
 in :doc:`interface`.
 
 Frame format

@@ -387,6 +387,16 @@ included.
      - 0 markers after 10 passes and after each of three antenna rounds (86, 11, 1 nets over); ECO: 0 markers, 2 nets over the antenna ratio
      - 25,944 cells after synthesis, 57.5% routed; SIGNOFF FAIL (antenna, electrical); clock report passes (clk_core 2.411 ns)
 
+   * - r12 run X2, run X's routed database through the ECO of 0f19444 (8 threads)
+     - 0f19444, sign-off at 5534ecb
+     - sign-off (see r12)
+     - +0.204 and +0.205 at the ECO's second and third rounds; +0.2049 (final, sign-off)
+     - 0.0
+     - +0.0252 (final, fast)
+     - as run X
+     - ECO: 0 markers, 0 nets over the antenna ratio
+     - 39,914 placed instances, 57.5% routed; SIGNOFF PASS (30 checks); clock report passes (clk_core 2.409 ns)
+
    * - r12 run Y, 34e2218's RTL with run U's tree (6 threads)
      - 34e2218
      - sign-off (stopped)
@@ -402,5 +412,5 @@ r04_clock_tree_and_route.rst, r05_first_routed.rst, r06_trunk_and_fixes.rst,
 r07_closure.rst, r08_closure.rst, r09_insertion_and_clean_run.rst, r10_insertion_routing.rst, r11_port_faults.rst, r12_core_reset_and_tree.rst; sign-off excerpts of run D: r05_signoff.txt,
 of run F: r06_signoff.txt, of run K: r07_signoff.txt, of run L (L2):
 r08_signoff.txt, of the release run on run L: r08_release.txt, of run M: r09_signoff.txt,
-of run U: r11_signoff.txt, of run X: r12_signoff.txt, and of the release run on run M: r09_release.txt; runs/signoff.csv is
-written by run U's ``signoff run --record``.
+of run U: r11_signoff.txt, of runs X and X2: r12_signoff.txt, and of the release run on run M: r09_release.txt; runs/signoff.csv is
+written by run X2's ``signoff run --record``.

@@ -157,15 +157,27 @@ the router left no marker. The flow's final timing on run X2 reads func setup
 sign-off (views of commit 3400897) first failed antenna and electrical only
 on their pending rows ("nothing fails under the pending row"), and ran again
 with signoff/pending empty (commit 5534ecb): antenna 1 of 1, electrical 19 of
-19 passed. The project's clock report on run X2::
+19 passed, and the whole sign-off read::
+
+  SIGNOFF PASS tfi: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup +0.2049 ns and hold +0.1872 ns at slow, hold +0.0252 ns at fast, no
+electrical miss, DRC and LVS clean, 40.98 mW (clock 16.32; run U 44.03 and
+19.35), IR drop 0.12%. The project's clock report on run X2::
 
   ok   clk_core       sinks  4458  insertion 2.409 ns  skew 0.335 ns  slow
   ok   clk_core       sinks  4458  insertion 1.125 ns  skew 0.198 ns  fast
 
+``make signoff`` then ran the project's own scripts in that build, and every
+one passed: scan shift through 8 chains of 761 and 762 flops (2,318 shift
+cycles), the four-state reset simulation, SCE at 1 on 6,147 of 6,147 scan
+flops and clock gates, 33 of 33 late-synchronizer bench runs, the views
+within 1.92 ps at slow and 2.21 ps at fast, and the stop-restart figures
+(40,660 clk_core cycles).
+
 5. Open
 -------
 
-- Run X2's sign-off had not ended when this record was written.
 - No single ``make signoff`` of one commit has run: run X's route stage ran
   at d4aa16e and its sign-off at 3ee93b4, whose flow equals d4aa16e's, and
   the ECO of 0f19444 ran in a copy of run X's build (run X2). ``signoff run

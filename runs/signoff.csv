@@ -26,17 +26,17 @@ tfi,bench_rst_ch_resets,2
 tfi,bench_rst_core_resets,1
 tfi,bench_rst_host_resets,2
 tfi,bench_rst_reg_resets,2
-tfi,bench_stop_restart_core_cycles,40675
-tfi,cell_area_um2,781177
+tfi,bench_stop_restart_core_cycles,40660
+tfi,cell_area_um2,775210
 tfi,core_area_um2,3.4382e+06
 tfi,die_area_um2,3.51878e+06
 tfi,excepted_endpoints,1307
 tfi,exceptions,20
-tfi,hold_slack_ns,0.033084
+tfi,hold_slack_ns,0.025183
 tfi,max_delays_ns,8.695
 tfi,period_ns,8.695
-tfi,power_mw,44.026
-tfi,setup_slack_ns,0.083821
-tfi,synth_cells,26136
-tfi,timed_endpoints,27617
-tfi,wire_length_um,4.21814e+06
+tfi,power_mw,40.98
+tfi,setup_slack_ns,0.204865
+tfi,synth_cells,25944
+tfi,timed_endpoints,27622
+tfi,wire_length_um,4.23538e+06

@@ -8,62 +8,65 @@ columns, and streams sync blocks with RS(72,64) parity, a header and a
 scrambler to four write heads. It is one flat block, `tfi`, in IHP SG13G2 at
 115 MHz on clk_core (slow corner, 1.08 V, 125 C).
 
-The block is not signed off. Its RTL was changed for a core reset that,
-with clk_ch stopped, held every frame report and host_ready (commit 34e2218,
-runs/r12), and the block was laid out again with the clock tree of run P
-(commit d4aa16e). Run X, the new layout, routes clean and meets every target
-of the project's own scripts, clk_core's insertion delay among them (2.411
-ns at slow with maximum RC, against 2.7). Its sign-off reads **SIGNOFF
-FAIL** on two checks of 30: two nets over the antenna ratio left by the
-ECO's rounds (one of them at an SRAM input, which the ECO gave no diode) and
-one output at 301.4 fF against 300 (runs/r12). Run X2, the ECO of commit
-0f19444 on run X's routed database (a diode beside an SRAM input over the
-ratio, and a third round), clears both: its sign-off passes antenna and
-electrical, and `signoff/pending` is empty. The rest of run X2's sign-off
-had not ended at this commit, and the tables below give run X. Release 1.0
-(run M) is the layout of the RTL before commit 18fd8fc.
+Run X2 reads **SIGNOFF PASS** in func and shift, 30 checks passed (frozen,
+levels, faults and record not applicable; runs/r12_signoff.txt), and every
+one of the project's own scripts passes on it, clk_core's insertion delay
+among them (2.409 ns at slow with maximum RC, against 2.7). The RTL was
+changed for a core reset that, with clk_ch stopped, held every frame report
+and host_ready (commit 34e2218), and the block was laid out again with the
+clock tree of run P (run X, commit d4aa16e). Run X's sign-off failed on two
+nets over the antenna ratio and one output at 301.4 fF against 300 after the
+ECO; run X2 is the ECO of commit 0f19444 (a diode beside an SRAM input over
+the ratio, and a third round) on a copy of run X's routed database
+(runs/r12). `signoff/pending` is empty. The layout was built in two steps,
+so a single `make signoff` of one commit from an empty build folder, and
+`signoff run --release`, are still to be run. Release 1.0 (run M) is the
+layout of the RTL before commit 18fd8fc.
 
-![routed layout of run X, clock nets drawn](runs/tfi_routed.png)
+![routed layout of run X2, clock nets drawn](runs/tfi_routed.png)
 
 ## Targets and results
 
 Run X (runs/r12) is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
-clone of commit d4aa16e beside the project with its own empty build folder;
-its views were then committed (3ee93b4) and the sign-off and the project's
-own scripts ran again in that build at 3ee93b4, whose flow, constraints, RTL
-and testbench equal d4aa16e's. The RTL is that of commit 34e2218. Function
-figures are the same sign-off's checks.
+clone of commit d4aa16e beside the project with its own empty build folder.
+Run X2 is a copy of run X's build folder beside a clone of commit 0f19444,
+whose stages up to the route stage equal d4aa16e's: its ECO (three rounds),
+final database, report, GDS and views ran there, its views were committed
+(3400897), and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` ran at
+commit 5534ecb, whose flow, constraints, RTL and testbench equal 0f19444's.
+The RTL is that of commit 34e2218. Function figures are the same sign-off's
+checks.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run X |
-| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, run X |
-| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,660 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run X |
-| coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | run X |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run X |
-| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,944 cells after synthesis, 23,782 logic cells (sign-off's count), 39,906 placed instances, LANES 8 | run X |
-| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run X (floorplan.tcl since eb96e47) |
-| utilization | 52% at the floorplan | 57.5% routed | run X, `make clock-report` |
-| setup at slow, func | 8.695 ns, slack not negative | +0.2045 ns (worst at slow, func) | run X |
-| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.1872 ns slow, +0.1061 typical, +0.0222 fast) | run X |
-| routing | no violation | none (0 markers after the route stage and after each ECO round) | run X |
-| antenna | ratio at most 200 | **2 nets over** (0 after the route stage, 2 after each of the ECO's two rounds: 227.5 at bank 0's A_DIN[47], 424.9 at a bank 1 write register) | run X |
-| DRC, LVS | clean | DRC clean (density not checked); LVS clean | run X |
-| clocks | built tree, clock slew at typical at most 150 ps, port skew | met (clock slew 92.8 ps, port skew 0.130 ns) | run X |
-| electrical | Liberty's slew, capacitance and fanout (8) | **1 pin over**: _26712_/X 301.4 fF against 300 at slow, func and shift | run X |
-| sign-off in func and shift | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed, antenna and electrical failed (frozen, levels, faults, record not applicable) | run X, runs/r12_signoff.txt |
-| power | from the workload, 95% of pins annotated | 40.98 mW (clock 16.32, sequential 15.76, macros 4.77, combinational 4.14); run U 44.03 (clock 19.35) | run X |
-| static IR drop | 2.5% per rail | 0.12% (1.44 mV) | run X |
-| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | met: clk_core insertion 2.411 ns, skew 0.333 ns; clk_host 1.784, 0.240; clk_ch 1.116, 0.080; clk_reg 0.862, 0.051; at fast clk_core 1.126, 0.198 | `make clock-report` on the extracted final layout at maximum RC, run X |
-| scan shift | every chain shifts | 8 chains of 761 and 762 flops, 2,318 shift cycles | `make scan-sim`, final netlist, run X |
-| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run X |
-| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,147 of 6,147 | `make shift-sce`, final netlist, run X |
-| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 33 of 33 (11 runs, 3 seeds) | `make late-sync`, run X |
-| timing models | within 5 ps of the block at 24 ports | worst 1.92 ps at slow, 2.21 ps at fast (70 figures) | `make views-check`, run X |
+| frame throughput | 4,864 clk_ch cycles a frame | 4,864 | bench run `workload`, run X2 |
+| fill and both passes | within 85% of the frame (9,509 of 11,187 clk_core cycles) | 7,231 cycles (65%) at most over the four back-to-back frames (5,201, 7,231, 5,215, 5,201) | bench run `workload`, run X2 |
+| stop-restart run | under 50,000 clk_core cycles, each clock stopped 4 times, half with a reset | 40,660 cycles; clk_host 4, clk_ch 5, clk_reg 4 stops (2 of each without a reset, 2 with the domain's reset, one more clk_ch stop with the core reset); resets host 2, ch 2, reg 2, core 1; 2 frames good, each across a stop of every clock without a reset; 4 cut and flagged | bench run `stop_restart`, printed by `make signoff` (flow/stop_restart.py), run X2 |
+| coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | run X2 |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%); request_history[2] stuck at 0 fails under late-resolving synchronizers (`make late-sync-bad`) | run X2 |
+| size | about 31,000 instances (planned, corrected in doc/specification.rst, Lanes and size) | 25,944 cells after synthesis, 23,782 logic cells (sign-off's count), 39,914 placed instances, LANES 8 | run X2 |
+| die | 3,518,000 to 3,519,000 um2, fixed at RTL freeze | 1533.60 x 2294.46 um (3,518,784 um2), core 1513.44 x 2271.78 um (3.438 mm2) | run X2 (floorplan.tcl since eb96e47) |
+| utilization | 52% at the floorplan | 57.5% routed | run X2, `make clock-report` |
+| setup at slow, func | 8.695 ns, slack not negative | +0.2049 ns (worst at slow, func) | run X2 |
+| hold, recovery, removal | not negative at every corner | met in func and shift at every corner (hold +0.1872 ns slow, +0.1060 typical, +0.0252 fast) | run X2 |
+| routing | no violation | none (0 markers after the route stage and after each ECO round) | run X2 |
+| antenna | ratio at most 200 | none over (0 after the route stage, 2 after each of the ECO's first two rounds, 0 after its third); run X: 2 over | run X2 |
+| DRC, LVS | clean | DRC clean (density not checked); LVS clean | run X2 |
+| clocks | built tree, clock slew at typical at most 150 ps, port skew | met (clock slew 92.8 ps, port skew 0.135 ns) | run X2 |
+| electrical | Liberty's slew, capacitance and fanout (8) | none over at any corner; run X: 1 pin at 301.4 fF | run X2 |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, levels, faults, record not applicable) | run X2, runs/r12_signoff.txt |
+| power | from the workload, 95% of pins annotated | 40.98 mW (clock 16.32, sequential 15.76, macros 4.77, combinational 4.14); run U 44.03 (clock 19.35) | run X2 |
+| static IR drop | 2.5% per rail | 0.12% (1.44 mV) | run X2 |
+| skew, insertion delay | 0.6 ns, 2.7 ns in every domain | met: clk_core insertion 2.409 ns, skew 0.335 ns; clk_host 1.784, 0.240; clk_ch 1.117, 0.081; clk_reg 0.862, 0.051; at fast clk_core 1.125, 0.198 (run U 2.883, run M 2.825) | `make clock-report` on the extracted final layout at maximum RC, run X2 |
+| scan shift | every chain shifts | 8 chains of 761 and 762 flops, 2,318 shift cycles | `make scan-sim`, final netlist, run X2 |
+| four-state reset | no control output unknown after reset | known 300 to 400 clk_core cycles after reset, synthesized and final netlists | `make xprop`, run X2 |
+| shift-mode proof | SCE at 1 on every scan flop and clock gate in shift | 6,147 of 6,147 | `make shift-sce`, final netlist, run X2 |
+| late synchronizers | every bench run passes with synchronizers resolving a cycle late | 33 of 33 (11 runs, 3 seeds) | `make late-sync`, run X2 |
+| timing models | within 5 ps of the block at 24 ports | worst 1.92 ps at slow, 2.21 ps at fast (70 figures) | `make views-check`, run X2 |
 
-The flow's own final timing (`make report`, run X) reads func setup +0.2045
-ns at slow and +2.6678 at fast, hold +0.1872 and +0.0222 ns, against the
-sign-off's +0.204515, +2.662564, +0.187184 and +0.022222: at most 5.2 ps
+The flow's own final timing (`make report`, run X2) reads func setup +0.2049
+ns at slow and +2.6678 at fast, hold +0.1872 and +0.0252 ns, against the
+sign-off's +0.204865, +2.662651, +0.187153 and +0.025183: at most 5.2 ps
 apart (fast setup), within the 25 ps allowed.
 
 ## Release 1.0
@@ -126,20 +129,19 @@ ports (doc/integration.rst, Views).
 
 ## Status
 
-Run X, the layout of the RTL of commit 34e2218 with the clock tree of run P,
-routes clean: the route stage ended with no marker after its ten passes and
-after each of its three antenna rounds, and with no net over the antenna
-ratio. Run P's tree had failed only at the mouth of the channel of banks 4
-and 5 in the west band, which global placement now holds to 35% density
-(place.tcl). Global route's Metal5 capacity is lowered over the two 9 um bank
-channels in the route stage and in the ECO. clk_core's insertion delay is
-2.411 ns at slow, so every target of the project's own scripts is met.
-Run X's sign-off failed on two nets over the antenna ratio after the ECO
-and on one output 1.4 fF over its capacitance limit; run X2 (the ECO of
-commit 0f19444 on a copy of run X's routed database) passes both checks. The CI run (`.ci/run`)
-covers the function checks, the flow through placement with the early
-sign-off, the floorplan check, the late-synchronizer bench runs and the
-bad-input cases of the project's own checks.
+Sign-off passes in both modes on run X2, the layout of the RTL of commit
+34e2218 with the clock tree of run P. The route stage ended with no marker
+after its ten passes and after each of its three antenna rounds. Run P's
+tree had failed only at the mouth of the channel of banks 4 and 5 in the
+west band, which global placement now holds to 35% density (place.tcl), and
+global route's Metal5 capacity is lowered over the two 9 um bank channels in
+the route stage and in the ECO. The ECO runs three rounds and gives diodes
+to the nets over the antenna ratio, SRAM inputs included. clk_core's
+insertion delay is 2.409 ns at slow, so every target of the project's own
+scripts is met. The CI run (`.ci/run`) covers the function checks, the flow
+through placement with the early sign-off, the floorplan check, the
+late-synchronizer bench runs and the bad-input cases of the project's own
+checks.
 
 Known weaknesses, not yet mended:
 
